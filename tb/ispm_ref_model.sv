@@ -33,7 +33,7 @@ module ispm_ref_model (
   output logic [31:0]       failures
 );
 
-  localparam int LB_DEPTH = 12;
+  localparam int LB_DEPTH = 14;
   localparam int BANK_LATENCY = 8;
   localparam int LOOP_LATENCY = 2;
   localparam int WAIT_BOUND = 48;

@@ -30,11 +30,14 @@ module ispm_loop_buffer #(
   logic [LB_DEPTH-1:0] run_q;
   logic [LB_DEPTH-1:0] head_q;
   logic [LB_DEPTH-1:0] serve_q;
+  logic                advance_q;
+  logic                wrap_q;
 
   logic [11:0]         entry_pc [LB_DEPTH];
   logic [127:0]        entry_data [LB_DEPTH];
   logic [LB_DEPTH-1:0] newest;
   logic [LB_DEPTH-1:0] match;
+  logic [LB_DEPTH-1:0] serve;
   logic [LB_DEPTH-1:0] select;
   logic                commit;
   logic                consecutive;
@@ -103,7 +106,20 @@ module ispm_loop_buffer #(
 
   // loop pointers
   // the tail is always the newest entry, because nothing is recorded while a
-  // loop is served
+  // loop is served. advance comes late from bundle_ready, so it is registered
+  // with the wrap decision of its cycle, and the serve pointer takes the step
+  // one cycle later
+  assign serve = advance_q ? (wrap_q ? head_q : rotate(serve_q)) : serve_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      advance_q <= 1'b0;
+      wrap_q <= 1'b0;
+    end else begin
+      advance_q <= advance;
+      wrap_q <= |(serve & newest);
+    end
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       head_q <= '0;
@@ -111,12 +127,12 @@ module ispm_loop_buffer #(
     end else if (lookup) begin
       head_q <= match;
       serve_q <= |(match & newest) ? match : rotate(match);
-    end else if (advance) begin
-      serve_q <= |(serve_q & newest) ? head_q : rotate(serve_q);
+    end else begin
+      serve_q <= serve;
     end
 
   // read mux
-  assign select = lookup ? match : (serve_q & {LB_DEPTH{serving}});
+  assign select = lookup ? match : (serve & {LB_DEPTH{serving}});
 
   always_comb begin
     read_data = '0;
