@@ -1,0 +1,108 @@
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(CHECKS_DIR)/..)
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+CHECKS_BUILD = $(PROJECT_ROOT)/build/checks
+PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow/partition/results/asap7/ispm_partition/base
+TOP_RESULTS ?= $(PROJECT_ROOT)/build/flow/top/results/asap7/ispm_top/base
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/partition/views
+CHECKS_THREADS = 4
+
+# Liberty of one corner, WC at SS and BC at FF. The platform's own release of
+# each library is named, because a later SIMPLE_RVT_FF lies beside it.
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_corner = $(if $(filter BC,$(1)),FF,SS)
+timing_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)) \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+# the top with all eight partitions as their routed netlists
+flat_levels = TIMING_NETLISTS="$(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v" TIMING_TOP=ispm_top \
+  TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_BLOCK=ispm_partition TIMING_BLOCK_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+  TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_top.sdc
+
+partition_level = TIMING_NETLISTS=$(PARTITION_RESULTS)/6_final.v TIMING_TOP=ispm_partition \
+  TIMING_SPEF=$(PARTITION_RESULTS)/6_final.spef TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_partition.sdc
+
+# one session: mode, corner, level, script, log, further variables
+timing_session = SIGNOFF_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(call timing_libs,$(2),$(call kit_corner,$(2)))" \
+  $(3) $(6) $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/$(4) > $(5) 2>&1
+
+FLAT_OUT = $(CHECKS_BUILD)/flat
+FLAT_INPUTS = $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef \
+  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
+
+.PHONY: flat-timing flat-timing-bad measure
+
+# every mode at both corners; a failing session leaves the others to run
+flat-timing: $(FLAT_INPUTS)
+	rm -rf $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	$(foreach mode,func shift,$(foreach corner,WC BC, \
+	  $(call timing_session,$(mode),$(corner),$(flat_levels),flat_timing.tcl,$(FLAT_OUT)/$(mode)_$(corner).log, \
+	    FLAT_OUT=$(FLAT_OUT)/$(mode)_$(corner)) || status=1; \
+	  cat $(FLAT_OUT)/$(mode)_$(corner)/summary.txt >> $(FLAT_OUT)/summary.txt 2>/dev/null || \
+	    { echo "flat timing $(mode) $(corner): no summary, see $(FLAT_OUT)/$(mode)_$(corner).log" >> $(FLAT_OUT)/summary.txt; status=1; }; \
+	  echo >> $(FLAT_OUT)/summary.txt;)) \
+	cat $(FLAT_OUT)/summary.txt; \
+	exit $$status
+
+# At 900 ps the worst functional path must be reported as a setup failure.
+FLAT_BAD_OUT = $(CHECKS_BUILD)/flat_bad
+
+flat-timing-bad: $(FLAT_INPUTS)
+	rm -rf $(FLAT_BAD_OUT)
+	mkdir -p $(FLAT_BAD_OUT)
+	! $(call timing_session,func,WC,$(flat_levels),flat_timing.tcl,$(FLAT_BAD_OUT)/session.log, \
+	  FLAT_OUT=$(FLAT_BAD_OUT) FLAT_PERIOD=900)
+	grep "^FAIL setup WNS" $(FLAT_BAD_OUT)/summary.txt
+
+# clock arrivals at the port registers of each level, the floorplans as DEF,
+# then the table
+MEASURE_OUT = $(CHECKS_BUILD)/measure
+ASAP7_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+MEASURE_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(sort $(wildcard $(ASAP7_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)) \
+  $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(PARTITION_VIEWS)/ispm_partition.lef
+MEASURE_INPUTS = $(FLAT_INPUTS) $(PARTITION_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def \
+  $(PARTITION_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb $(PARTITION_VIEWS)/ispm_partition.lef
+
+measure: $(MEASURE_INPUTS)
+	rm -rf $(MEASURE_OUT)
+	mkdir -p $(MEASURE_OUT)
+	LAYOUT_ODB=$(PARTITION_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(MEASURE_OUT)/partition_floorplan.def \
+	  $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/flow/top/write_def.tcl \
+	  > $(MEASURE_OUT)/partition_floorplan.log 2>&1
+	LAYOUT_ODB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$(MEASURE_OUT)/top_floorplan.def \
+	  $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/flow/top/write_def.tcl \
+	  > $(MEASURE_OUT)/top_floorplan.log 2>&1
+	$(foreach corner,WC BC, \
+	  $(call timing_session,func,$(corner),$(partition_level),port_clocks.tcl,$(MEASURE_OUT)/clocks_partition_$(corner).log, \
+	    CLOCKS_OUT=$(MEASURE_OUT)/clocks_partition_$(corner).txt) && \
+	  $(call timing_session,func,$(corner),$(flat_levels),port_clocks.tcl,$(MEASURE_OUT)/clocks_top_$(corner).log, \
+	    CLOCKS_OUT=$(MEASURE_OUT)/clocks_top_$(corner).txt) &&) true
+	python3 -B $(CHECKS_DIR)/measure.py $(addprefix --lef ,$(MEASURE_LEFS)) \
+	  --partition-def $(PARTITION_RESULTS)/6_final.def --partition-floorplan-def $(MEASURE_OUT)/partition_floorplan.def \
+	  --partition-config $(PROJECT_ROOT)/flow/partition/config.mk \
+	  --top-def $(TOP_RESULTS)/6_final.def --top-floorplan-def $(MEASURE_OUT)/top_floorplan.def \
+	  --top-config $(PROJECT_ROOT)/flow/top/config.mk \
+	  $(addprefix --clocks ,$(foreach level,partition top,$(foreach corner,WC BC,$(MEASURE_OUT)/clocks_$(level)_$(corner).txt))) \
+	  --signoff $(PROJECT_ROOT)/build/signoff --out $(CHECKS_BUILD)/measure.txt
+
+# layout pictures for the README, drawn by OpenROAD from the routed DEFs
+IMAGE_PARTITION_DEF = build/flow/partition/results/asap7/ispm_partition/base/6_final.def
+IMAGE_TOP_DEF = build/flow/top/results/asap7/ispm_top/base/6_final.def
+IMAGE_FAKERAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_PARTITION_DEF) IMAGE_LEFS="$(IMAGE_FAKERAM_LEF)" \
+	  IMAGE_WIDTH=800 IMAGE_PNG=doc/images/ispm_partition.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_partition.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_TOP_DEF) \
+	  IMAGE_LEFS="$(IMAGE_FAKERAM_LEF) build/flow/partition/views/ispm_partition.lef" \
+	  IMAGE_WIDTH=1200 IMAGE_PNG=doc/images/ispm_top.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_top.log 2>&1

@@ -1,0 +1,52 @@
+foreach name {TIMING_LIBS TIMING_NETLISTS TIMING_TOP TIMING_SPEF TIMING_SDC SIGNOFF_MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+foreach file [concat $::env(TIMING_LIBS) $::env(TIMING_NETLISTS) $::env(TIMING_SPEF) $::env(TIMING_SDC)] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+
+# one corner a session
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+
+# every level as its routed netlist
+foreach netlist $::env(TIMING_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(TIMING_TOP)
+
+# The partition netlist is one for all eight places, so its own SPEF serves
+# every copy, mirrored ones included.
+read_spef $::env(TIMING_SPEF)
+set block_instances {}
+if {[info exists ::env(TIMING_BLOCK)] && $::env(TIMING_BLOCK) ne ""} {
+  set block_spef $::env(TIMING_BLOCK_SPEF)
+  if {![file readable $block_spef]} {
+    error "$block_spef is missing"
+  }
+  set block_instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(TIMING_BLOCK)" *] {get_full_name $cell}]]
+  if {![llength $block_instances]} {
+    error "$::env(TIMING_TOP) holds no instance of $::env(TIMING_BLOCK)"
+  }
+  foreach instance $block_instances {
+    read_spef -path $instance $block_spef
+  }
+}
+
+# The constraints find the mean clock arrival at the registers, so they are
+# read once the tree is propagated and the wires are annotated.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+# The top's constraints see no SRAM, whose typical-only view takes the
+# partition's doubled derate here as well.
+set sram_cells [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
