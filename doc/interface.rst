@@ -103,7 +103,7 @@ A redirect is a cycle with ``redirect_valid`` high. There is no ready on redirec
 - ``bundle_valid`` is low in cycle 1. It stays low until the first bundle of the new stream is presented.
 - Every bundle fetched or prefetched for the old stream is discarded.
 - The first bundle of the new stream has PC ``target`` with bits 3 to 0 cleared. It is presented in cycle 2 when it comes from the loop buffer or is an error bundle, and in cycle 8 when it comes from a bank without a bank conflict. With conflicts it comes later (see Bank arbitration).
-- Later bundles follow in PC order, each PC 16 more than the last, one per cycle at most.
+- Later bundles follow in PC order, each PC 16 more than the last, one per cycle at most. A loop served from the loop buffer wraps from its tail to its head instead.
 
 A redirect in cycle 1 or any later cycle replaces this one, with the same effects counted from its own cycle.
 
@@ -117,17 +117,19 @@ Bundles are always presented in PC order with no gap and no repeat, whatever the
 Error bundle
 ~~~~~~~~~~~~
 
-A bundle outside the window is never read. In its place the port presents one error bundle (``bundle_error`` high, data zero) with the PC of the first address outside the window, and then presents nothing until the next redirect. This happens in two cases.
+A bundle outside the window is never read. In its place the port presents one error bundle (``bundle_error`` high, data zero) with the PC of the first address outside the window, and then presents nothing until the next redirect. This happens in three cases.
 
 - The target of a redirect is out of range. The error bundle is presented in cycle 2, with PC ``target`` with bits 3 to 0 cleared.
-- A sequential fetch passes the end of the window. After the bundle with PC ``{base, 16'hfff0}`` the port presents the error bundle with PC ``{base + 1, 16'h0000}``.
+- A sequential fetch passes the end of the window. After the bundle with PC ``{base, 16'hfff0}`` the port presents the error bundle with PC ``{base + 1, 16'h0000}``, where ``base + 1`` wraps to zero for a base of ``16'hffff``.
+
+- A configuration changes the bank base while the port streams from the banks. Bundles requested before the configuration is in force are presented, and then the error bundle with the PC of the first bundle not requested. How many bundles come before the error depends on the window's state, so it is not fixed, but it is at most 9 (the window and the output register).
 
 ``bundle_error`` is low on every other bundle.
 
 Loop buffer
 ~~~~~~~~~~~
 
-Each port has a loop buffer of ``LB_DEPTH`` entries (12). It records the last ``LB_DEPTH`` bundles transferred at the port that came from the banks, with their PCs. It records no error bundle, no bundle that it presents itself, and nothing while its enable is low.
+Each port has a loop buffer of ``LB_DEPTH`` entries (14). It records the last ``LB_DEPTH`` bundles transferred at the port that came from the banks, with their PCs. It records no error bundle, no bundle that it presents itself, and nothing while its enable is low.
 
 A redirect hits the loop buffer when all of the following hold in cycle 1:
 
@@ -135,14 +137,14 @@ A redirect hits the loop buffer when all of the following hold in cycle 1:
 - the target is in range,
 - the target's bundle is one of the recorded bundles, and the recorded bundles from that one to the newest have consecutive PCs.
 
-On a hit the loop buffer captures the run from the target's bundle (the head) to the newest recorded bundle (the tail) as the loop body. It presents the head in cycle 2 and then the body in order, one bundle per transfer, wrapping from the tail to the head, with no bank request, until the next redirect. The tail is the bundle transferred last before the redirect, because the redirect's own cycle transfers nothing. The core checks each bundle's PC and redirects when it leaves the loop. A redirect while a loop is served is handled as any other; it may hit the same body again.
+On a hit the loop buffer captures the run from the target's bundle (the head) to the newest recorded bundle (the tail) as the loop body. It presents the head in cycle 2 and then the body in order, one bundle per transfer, wrapping from the tail to the head, with no bank request, until the next redirect. The tail is the newest recorded bundle. When the loop buffer was recording, that is the bundle transferred last before the redirect, because the redirect's own cycle transfers nothing. The core checks each bundle's PC and redirects when it leaves the loop. A redirect while a loop is served is handled as any other; it may hit the same body again.
 
 A redirect that misses fetches from the banks. Recording goes on after the serving of a loop ends, and a new recorded bundle whose PC is not 16 more than the newest recorded one starts a new run.
 
 Configuration (see Fill port) acts on every loop buffer.
 
-- Every configuration packet clears every loop buffer when it takes effect, whatever its values. Bundles transferred after that and before the port's next redirect are not recorded, because they can hold code from before a reload. With the settings beat in cycle T, a redirect in cycle T+3 or later counts as that next redirect, and bundles transferred after it are recorded again.
-- If a loop buffer is serving a loop when a configuration takes effect, the prefetcher takes an internal redirect to the bundle that follows the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. The first bank bundle follows within 9 cycles.
+- Every configuration packet clears every loop buffer when it takes effect, whatever its values. Bundles transferred after that and before the port's next redirect at its pins are not recorded, because they can hold code from before a reload. With the settings beat in cycle T, a redirect in cycle T+3 or later counts as that next redirect, and bundles transferred after it are recorded again.
+- If a loop buffer is serving a loop when a configuration takes effect, the prefetcher takes an internal redirect to the bundle that follows the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. With ``bundle_ready`` high and no conflict, the first bank bundle is presented 8 cycles after the configuration is in force (cycle T+12). If the configuration changed the bank base, the next bundle is outside the window and the error bundle is presented in its place.
 - A loop buffer whose enable is low records nothing and never hits.
 
 Partition
@@ -320,14 +322,14 @@ The grant in each cycle goes to:
 
 Each grant, by either rule, makes its core the one granted last.
 
-Wait bound. A denied core is granted in one of its next 8 replay cycles at the latest, that is at most 48 cycles after its first denial. In each of its replay cycles it is either granted, or an older listed core is granted and leaves the list; at most 7 cores are older than it, and cores listed later are behind it. In the stream at the port, a denial delays the bundle by 6 cycles for each replay, so with ``bundle_ready`` high two consecutive bundles are presented at most 49 cycles apart. The bound holds in both modes and for any mix of cores.
+Wait bound. A denied core is granted in one of its next 8 replay cycles at the latest, that is at most 48 cycles after its first denial. In each of its replay cycles it is either granted, or an older listed core is granted and leaves the list; at most 7 cores are older than it, and cores listed later are behind it. In the stream at the port, a denial delays the bundle by 6 cycles for each replay, so with ``bundle_ready`` high two consecutive bundles are presented at most 49 cycles apart, and the first bundle after a redirect comes at most 56 cycles after it. The bound holds in both modes and for any mix of cores.
 
 A fill write takes the bank only in a cycle in which no core requests it. Its wait has no bound, so a core that streams from the bank without a break holds the write, and with it the fence, until the stream pauses. A read in the cycle after a write to the same bundle returns the written data.
 
 Fill port
 ---------
 
-The fill port carries packets. A packet starts with a header beat, which has ``fill_tuser`` high, and ends with the beat that has ``fill_tlast`` high. A beat with ``fill_tuser`` high always starts a new packet; a packet cut by it is ended there. After reset the port drops beats until a header arrives, so a packet cut by a reset is not misread.
+The fill port carries packets. A packet starts with a header beat, which has ``fill_tuser`` high, and ends with the beat that has ``fill_tlast`` high. A beat with ``fill_tuser`` high always starts a new packet; a packet cut by it is ended there. Beats without ``fill_tuser`` outside a packet are dropped. After reset the port drops beats until a header arrives, so a packet cut by a reset is not misread.
 
 Header beat:
 

@@ -62,7 +62,25 @@ Loop-buffer depth
 
 ``LB_DEPTH`` is the parameter that moves the size of the partition most. Each entry holds a bundle, its PC bits 15 to 4 and a run bit, 141 flip-flops in all, with a 12-bit compare and one leg of the output mux. The accepted range of 8 to 14 entries therefore spans about 850 flip-flops. The depth is chosen after the first synthesis, within 8 to 14, to bring the partition nearest 20,000 cells.
 
-LB_DEPTH is 12 until the first synthesis count is in.
+The first synthesis of the partition (scan flops counted, no tap, fill or macro) gave these counts. Each entry costs about 224 cells, so even the deepest loop buffer leaves the partition far below the planned 20,000 cells. The plan's 20,000 was an estimate made before any RTL. ``LB_DEPTH`` is set to 14, the value nearest the plan, and nothing is added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LB_DEPTH``
+     - cells
+     - flip-flops
+   * - 8
+     - 7,017
+     - 3,240
+   * - 12
+     - 7,912
+     - 3,818
+   * - 14
+     - 8,402
+     - 4,104
+
+The top without its partitions synthesizes to 10,389 cells against the planned 16,000.
 
 Address map and memories
 ------------------------
@@ -166,11 +184,11 @@ Loop buffer
 
 Each entry holds a bundle, its PC bits 15 to 4, and a bit that marks it as part of the consecutive run that ends at the newest entry. The PC bits above 15 need not be stored, because any configuration packet clears the loop buffer and all recorded bundles therefore lie in the current window. A hit needs the range check, the enable, no loop being served, and a matching entry inside the run. The compare is made against all entries in parallel and gives a one-hot head, which selects the bundle for the output register in cycle 1.
 
-While a loop is served, the loop buffer presents the body from head to tail and wraps to the head, one bundle for each transfer, with no bank request. The tail is the bundle transferred in the cycle before the redirect, because a handshake in the redirect cycle is void.
+While a loop is served, the loop buffer presents the body from head to tail and wraps to the head, one bundle for each transfer, with no bank request. The tail is the newest recorded bundle. After recording, that is the bundle transferred in the cycle before the redirect, because a handshake in the redirect cycle is void.
 
 Recording follows the interface specification, section Loop buffer. A transfer is written into the loop buffer one cycle late, so that a redirect in the cycle of the transfer can still cancel it without the redirect pin reaching the buffer. Bundles presented by the loop buffer itself and error bundles are not recorded, so a loop that reaches the end of the window ends at its last good bundle. When the core leaves such a loop by falling through, its redirect to the next bundle is out of range and gives the error bundle again.
 
-When a configuration comes into force (cycle T+4 below), all loop buffers are cleared and stop recording until the next redirect at their port. A redirect at the pins in cycle T+3 or later counts, so the bundles after it are recorded again. A loop buffer that is serving a loop at that moment makes the prefetcher take an internal redirect to the bundle after the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. The first bank bundle follows within 9 cycles.
+When a configuration comes into force (cycle T+4 below), all loop buffers are cleared and stop recording until the next redirect at their port. A redirect at the pins in cycle T+3 or later counts, so the bundles after it are recorded again. A loop buffer that is serving a loop at that moment makes the prefetcher take an internal redirect to the bundle after the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. With ``bundle_ready`` high and no conflict, the first bank bundle is presented in cycle T+12.
 
 Bank arbitration
 ----------------
@@ -320,7 +338,7 @@ Utilization counts standard cells with scan and the macros over the core area of
      -
      - 5,707
 
-At 54% the core needs 10,570 um2. The macros are 84 um tall and stand against the side edges, which sets the height near 90 um, and the width follows as 118 um (10,620 um2, 53.7%). The loop buffer (12 entries of 141 flip-flops) and the prefetch buffer (8 entries of 128) hold about 2,700 of the flip-flops. The outline is fixed at RTL freeze from the synthesized count and stays planned until then.
+At 54% the core needs 10,570 um2. The macros are 84 um tall and stand against the side edges, which sets the height near 90 um, and the width follows as 118 um (10,620 um2, 53.7%). The loop buffer (14 entries of 141 flip-flops) and the prefetch buffer (8 entries of 128) hold about 2,700 of the flip-flops. The outline is fixed at RTL freeze from the synthesized count and stays planned until then.
 
 Die
 ~~~

@@ -38,7 +38,8 @@ module ispm_ref_model (
   localparam int LOOP_LATENCY = 2;
   localparam int WAIT_BOUND = 48;
   localparam int GAP_BOUND = 49;
-  localparam int CONVERT_BOUND = 9;
+  localparam int CONVERT_LATENCY = 8;
+  localparam int WINDOW_BUNDLES = 9;
   localparam int CONFIG_SLOTS = 4;
   localparam int QUIET_CYCLES = 32;
   localparam logic [31:0] NEVER = 32'hffff_ffff;
@@ -71,7 +72,9 @@ module ispm_ref_model (
   logic         serve_last [8];
   logic         after_convert [8];
   logic [31:0]  convert_cycle [8];
+  logic [31:0]  convert_earliest [8];
   logic [31:0]  convert_deadline [8];
+  int           legacy_left [8];
 
   // loop buffers as recorded and as captured
   logic [31:0]  record_pc [8][LB_DEPTH];
@@ -157,7 +160,9 @@ module ispm_ref_model (
       serve_last[k] = 1'b0;
       after_convert[k] = 1'b0;
       convert_cycle[k] = 0;
+      convert_earliest[k] = 0;
       convert_deadline[k] = 0;
+      legacy_left[k] = -1;
       record_count[k] = 0;
       record_blocked[k] = 1'b0;
       body_length[k] = 0;
@@ -274,6 +279,18 @@ module ispm_ref_model (
                             bundle_data[k], body_data[k][body_position[k]]));
       end
       default: begin
+        if (legacy_left[k] >= 0 && bundle_error[k] === 1'b1) begin
+          source[k] = FROM_ERROR;
+          legacy_left[k] = -1;
+          error_count = error_count + 1;
+          if (bundle_data[k] !== '0)
+            fail(k, $sformatf("error bundle at %h carries data %h", expect_pc[k], bundle_data[k]));
+          return;
+        end
+        if (legacy_left[k] == 0)
+          fail(k, $sformatf("bundle %h presented after the window's bundles of an old bank base", expect_pc[k]));
+        else if (legacy_left[k] > 0)
+          legacy_left[k] = legacy_left[k] - 1;
         if (bundle_error[k] !== 1'b0)
           fail(k, $sformatf("bundle_error not low at %h", expect_pc[k]));
         if (!memory_accepts(expect_pc[k][15:4], bundle_data[k], stream_start[k]))
@@ -356,6 +373,14 @@ module ispm_ref_model (
               fail(k, $sformatf("gap of %0d cycles before %h in a conflict-free stream", gap,
                                 expect_pc[k]));
           end
+          if (after_convert[k] && source[k] == FROM_BANK) begin
+            if (cycle < convert_earliest[k])
+              fail(k, $sformatf("bank bundle %h in cycle %0d, before cycle %0d after the loop was left",
+                                expect_pc[k], cycle, convert_earliest[k]));
+            else if (strict && cycle != convert_earliest[k])
+              fail(k, $sformatf("conflict-free bank bundle %h in cycle %0d after the loop was left, expected %0d",
+                                expect_pc[k], cycle, convert_earliest[k]));
+          end
           present_cycle[k] = cycle;
           ready_kept[k] = 1'b1;
           gap_reported[k] = 1'b0;
@@ -419,14 +444,17 @@ module ispm_ref_model (
   endtask
 
   // the loop buffer has handed over its last bundle, and the banks go on
-  // with the next bundle in loop order
+  // with the next bundle in loop order, or give the error bundle in its
+  // place when the bank base has moved
   task automatic leave_loop(input int k, input logic [31:0] first_cycle);
-    logic [31:0] deadline;
-    source[k] = FROM_BANK;
+    logic [31:0] earliest;
+    source[k] = (expect_pc[k][31:16] == bank_base) ? FROM_BANK : FROM_ERROR;
     after_convert[k] = 1'b1;
+    legacy_left[k] = -1;
     stream_start[k] = convert_cycle[k];
-    deadline = convert_cycle[k] + CONVERT_BOUND + (strict ? 0 : WAIT_BOUND);
-    convert_deadline[k] = (first_cycle > deadline) ? first_cycle : deadline;
+    earliest = convert_cycle[k] + CONVERT_LATENCY;
+    convert_earliest[k] = (first_cycle > earliest) ? first_cycle : earliest;
+    convert_deadline[k] = convert_earliest[k] + (strict ? 0 : WAIT_BOUND);
   endtask
 
   // fill port
@@ -485,6 +513,10 @@ module ispm_ref_model (
   task automatic config_cycle_step();
     for (int s = 0; s < CONFIG_SLOTS; s++) begin
       if (config_valid[s] && cycle == config_cycle[s] + 3) begin
+        if (config_value[s][15:0] != bank_base)
+          for (int k = 0; k < 8; k++)
+            if (mode[k] != MODE_IDLE && source[k] == FROM_BANK)
+              legacy_left[k] = WINDOW_BUNDLES;
         bank_base = config_value[s][15:0];
         arb_fixed = config_value[s][16];
         arb_first = config_value[s][19:17];
@@ -538,6 +570,7 @@ module ispm_ref_model (
     held[k] = 1'b0;
     serve_last[k] = 1'b0;
     after_convert[k] = 1'b0;
+    legacy_left[k] = -1;
     record_blocked[k] = 1'b0;
     expect_pc[k] = target;
     stream_start[k] = cycle;

@@ -590,7 +590,7 @@ module ispm_tb;
       redirect(k, bundle_address(8 * 8 + k));
     ticks(12);
     earlier = settings_seen;
-    send_code(768, 6, 4);
+    send_code(768, 24, 4);
     send_config(16'h0000, 1'b0, 3'd0, 8'hff);
     ticks(40);
     if (settings_seen != earlier)
@@ -600,6 +600,7 @@ module ispm_tb;
     redirect(0, bundle_address(768));
     ticks(24);
     park(8'hff);
+    read_back(768, 24);
 
     // new code at an unchanged base after the loop buffer held the old
     redirect(0, bundle_address(16));
@@ -817,8 +818,19 @@ module ispm_tb;
     redirect(1, 32'h0000_fff0);
     wait_idle(8'h02);
 
+    // a base change under a bank stream, a served loop and a full window
+    redirect(4, 32'h0000_0200);
+    start_loop(5, 32'h0000_0300, 5);
+    redirect(6, 32'h0000_0400);
+    ready_percent[6] = 0;
+    wait_serving(8'h20);
+    ticks(3);
+
     // other windows
     configure(16'habcd, 1'b0, 3'd0, 8'hff);
+    loop_on[5] = 1'b0;
+    ready_percent[6] = 100;
+    wait_idle(8'h70);
     redirect(0, 32'habcd_0040);
     redirect(1, 32'habcd_fff0);
     redirect(2, 32'h0000_0040);
@@ -990,27 +1002,39 @@ module ispm_tb;
     park(8'hff);
   endtask
 
+  // one draw a statement, so that every simulator draws in the same order
   task automatic random_core_step(input int k);
     int choice;
+    int first;
+    int length;
     if (!chance(3))
       return;
     choice = random_below(100);
     loop_on[k] = 1'b0;
-    if (choice < 40)
+    if (choice < 40) begin
       redirect(k, last_transfer_pc[k] - 32'(16 * random_below(14)));
-    else if (choice < 75)
+    end else if (choice < 75) begin
       redirect(k, bundle_address(random_below(512)));
-    else if (choice < 85)
-      start_loop(k, bundle_address(random_below(500)), 1 + random_below(13));
-    else if (choice < 90)
-      redirect(k, {bench_base[15:0] ^ 16'(1 + random_below(65535)), 16'(random_below(65536))});
-    else if (choice < 95)
+    end else if (choice < 85) begin
+      first = random_below(500);
+      length = 1 + random_below(13);
+      start_loop(k, bundle_address(first), length);
+    end else if (choice < 90) begin
+      first = 1 + random_below(65535);
+      length = random_below(65536);
+      redirect(k, {bench_base[15:0] ^ 16'(first), 16'(length)});
+    end else if (choice < 95) begin
       redirect(k, bundle_address(4080 + random_below(16)));
-    else
+    end else begin
       ready_percent[k] = random_below(101);
+    end
   endtask
 
   task automatic run_random();
+    int first;
+    int length;
+    logic fixed;
+    logic [7:0] enable;
     int generation;
     int reset_at;
     int rebase_at;
@@ -1028,10 +1052,16 @@ module ispm_tb;
       for (int k = 0; k < 8; k++)
         random_core_step(k);
       if (queue_head == queue_tail && chance(2)) begin
-        send_code(random_below(600), 1 + random_below(8), generation);
+        first = random_below(600);
+        length = 1 + random_below(8);
+        send_code(first, length, generation);
         generation = generation + 1;
-        if (chance(60))
-          send_config(bench_base[15:0], chance(30), 3'(random_below(8)), chance(70) ? 8'hff : 8'(random32()));
+        if (chance(60)) begin
+          fixed = chance(30);
+          first = random_below(8);
+          enable = chance(70) ? 8'hff : 8'(random32());
+          send_config(bench_base[15:0], fixed, 3'(first), enable);
+        end
       end
       if (step == reset_at) begin
         rst_n = 1'b0;
