@@ -25,6 +25,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SD
 
 # floorplan
 export PARTITION_UTILIZATION = 54
+# frozen with the RTL: 1848 sites make the core 99.792 um wide, 54.0% of it
+# taken by the frozen netlist's scan cells and macros
+export PARTITION_CORE_SITES = 1848
 export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PARTITION_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_DIR)/macros.tcl

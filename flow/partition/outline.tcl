@@ -42,7 +42,12 @@ set halo_y $::env(MACRO_ROWS_HALO_Y)
 set rows [expr {int(ceil(($macro_height + 2 * $halo_y) / $row_height))}]
 set rows [expr {$rows + $rows % 2}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+# the outline is frozen with the RTL; without the setting it follows the netlist
+if {[info exists ::env(PARTITION_CORE_SITES)] && $::env(PARTITION_CORE_SITES) ne ""} {
+  set sites $::env(PARTITION_CORE_SITES)
+} else {
+  set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+}
 set core_width [expr {$sites * $site_width}]
 
 # the margin keeps the pins at the die edge clear of the core's rails and straps
