@@ -100,9 +100,9 @@ IMAGE_FAKERAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 .PHONY: pictures
 pictures:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_PARTITION_DEF) IMAGE_LEFS="$(IMAGE_FAKERAM_LEF)" \
-	  IMAGE_WIDTH=800 IMAGE_PNG=doc/images/ispm_partition.png \
+	  IMAGE_WIDTH=450 IMAGE_PNG=doc/images/ispm_partition.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_partition.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_TOP_DEF) \
 	  IMAGE_LEFS="$(IMAGE_FAKERAM_LEF) build/flow/partition/views/ispm_partition.lef" \
-	  IMAGE_WIDTH=1200 IMAGE_PNG=doc/images/ispm_top.png \
+	  IMAGE_WIDTH=700 IMAGE_PNG=doc/images/ispm_top.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_top.log 2>&1
