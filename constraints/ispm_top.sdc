@@ -1,0 +1,65 @@
+# Synthesis and layout read this file without SIGNOFF_MODE. scan_en then stays
+# free at the functional period, so that shift paths get hold repair as well.
+set mode none
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1176
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan_en is low in functional mode and high while the chains shift, as the
+# interface specification requires in its section Scan.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port loads and drivers
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# fetch ports
+set fetch_inputs [get_ports {fetch*_redirect_valid fetch*_redirect_target* fetch*_bundle_ready}]
+set fetch_outputs [get_ports {fetch*_bundle_valid fetch*_bundle_data* fetch*_bundle_pc* fetch*_bundle_error}]
+set_input_delay {*}$outside -max 420 $fetch_inputs
+set_input_delay {*}$outside -min 0 $fetch_inputs
+set_output_delay {*}$outside -max 345 $fetch_outputs
+set_output_delay {*}$outside -min 0 $fetch_outputs
+
+# fill port
+set fill_inputs [get_ports {fill_tvalid fill_tdata* fill_tlast fill_tuser}]
+set_input_delay {*}$outside -max 600 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 600 [get_ports fill_tready]
+set_output_delay {*}$outside -min 0 [get_ports fill_tready]
+
+# reset, budgeted as the fill port beside it
+set_input_delay {*}$outside -max 600 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports carry nothing in functional mode, where they keep a delay only so
+# that no path is left unconstrained. Each side takes a fifth of the period.
+set scan_budget [expr {$period / 5}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
