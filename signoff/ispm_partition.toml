@@ -1,0 +1,70 @@
+include = "signoff/ispm_partition.limits.toml"
+design = "designs/ispm_partition.json"
+
+[files]
+synth = "build/flow/partition/synth/ispm_partition.v"
+def = "build/flow/partition/results/asap7/ispm_partition/base/6_final.def"
+gds = "build/flow/partition/results/asap7/ispm_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ispm_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ispm_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# scan enters after synthesis; chains are checked by the project's scan shift run
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# bundle addresses hold no byte offset
+[[allow]]
+what = "unread_input"
+names = ["fetch_redirect_target[0]", "fetch_redirect_target[1]", "fetch_redirect_target[2]", "fetch_redirect_target[3]"]
+reason = "bits 3 to 0 of a redirect target are ignored (the interface specification, section Ports of ispm_top)"
+
+# partition budgets, counted from the mean clock arrival inside the partition
+
+# fetch port: the top's 420 and 345 ps plus about 30 ps of top wire from the die edge
+[[timing.port]]
+name = "fetch_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# return crossbar: the top's select and the farthest pair take most of the cycle
+[[timing.port]]
+name = "rsp_out_*"
+output_ns = [0.0, 0.850]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rsp_in_*"
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# fill, credits, configuration and reset
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
