@@ -17,6 +17,7 @@ sdc = ["constraints/ispm_top.sdc"]
 [[macro]]
 name = "ispm_partition"
 lef = "build/flow/partition/views/ispm_partition.lef"
+gds = "build/flow/partition/views/ispm_partition.gds"
 lib = { slow = "build/flow/partition/views/ispm_partition_WC.lib", typical = "build/flow/partition/views/ispm_partition_TC.lib", fast = "build/flow/partition/views/ispm_partition_BC.lib" }
 
 [[macro]]
