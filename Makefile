@@ -40,14 +40,18 @@ function-top:
 
 # The top is synthesized against the partition's views, which come from the
 # routed partition, so CI takes the partition to GDS and the top to placement.
+# Every step runs, and one that needs a failed step fails with it.
+CI_STEPS = function-partition function-top partition-place partition-equiv partition-early \
+  partition-abstract top-early check-floorplan check-floorplan-bad reset-check reset-check-bad
+
 ci:
-	$(MAKE) function-partition
-	$(MAKE) function-top
-	$(MAKE) partition-place partition-equiv partition-early
-	$(MAKE) partition-abstract
-	$(MAKE) top-early
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) reset-check reset-check-bad
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
+	  else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Every level to GDS, the whole sign-off of each, then the own checks. The
 # partition's sign-off runs beside the top's layout, and the top's after

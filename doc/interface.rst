@@ -383,6 +383,8 @@ Ready and the fence. ``fill_tready`` is low while the block is in reset. Otherwi
 - a configuration header was transferred and the settings beat waits for the fence: the settings beat is taken only when every code write transferred before it has been written to its bank,
 - the port's own two-beat input buffer is full.
 
+While no core requests any bank, a code packet streams at one beat per cycle, because each bank takes one write in eight cycles and its two credits come back in time.
+
 The fence makes a reload safe. Software loads code packets, ends the reload with a configuration packet, and redirects after it. Code writes wait for cycles in which no core requests their bank, so while cores stream, a code write can wait until the fence; a read of a bundle whose write is still waiting returns the old code.
 
 Configuration timing. If the settings beat is transferred in cycle T, the new configuration is in force in every partition from cycle T+4, all in the same cycle. A redirect in cycle T+3 or later is checked against the new bank base and sees cleared loop buffers; a redirect in cycle T+2 or earlier uses the old configuration. Requests already issued complete under either. The top drives ``cfg_valid`` for one cycle at the partitions' pins in cycle T+3, with the new values from that cycle on.

@@ -421,6 +421,78 @@ module ispm_tb;
     park(8'hff);
   endtask
 
+  // read one bundle at one port
+  task automatic expect_bundle(input int k, input int bundle, input logic [127:0] data);
+    int waited;
+    ready_percent[k] = 100;
+    transfer_limit[k] = -1;
+    loop_on[k] = 1'b0;
+    redirect(k, bundle_address(bundle));
+    waited = 0;
+    do begin
+      tick();
+      waited = waited + 1;
+    end while (!(bundle_valid[k] === 1'b1 && bundle_pc[k] === bundle_address(bundle)) && waited < 60);
+    if (waited == 60)
+      bench_fail($sformatf("core %0d got no bundle for %h", k, bundle_address(bundle)));
+    else if (bundle_data[k] !== data)
+      bench_fail($sformatf("core %0d read %h at %h, expected %h", k, bundle_data[k],
+                           bundle_address(bundle), data));
+    park(8'h1 << k);
+  endtask
+
+  // every bank is requested in every cycle until the cores stop, and the
+  // sweep of offsets makes some second write reach its bank in the cycle in
+  // which the first one is made
+  task automatic write_at_release(input int offset, input int generation);
+    int pushed;
+    for (int k = 0; k < 8; k++)
+      redirect(k, bundle_address(17 * k));
+    ticks(8);
+    send_code(1000, 8, generation);
+    ticks(30);
+    pushed = int'(cycle) + 1;
+    do begin
+      if (int'(cycle) == pushed)
+        send_code(1000, 8, generation + 1);
+      if (int'(cycle) == pushed + offset)
+        for (int k = 0; k < 8; k++)
+          redirect(k, PARK_TARGET);
+      tick();
+    end while (int'(cycle) <= pushed || int'(cycle) <= pushed + offset);
+    wait_idle(8'hff);
+    configure(16'h0000, 1'b0, 3'd0, 8'hff);
+    read_back(1000, 8);
+  endtask
+
+  // core k issues its last request, at the end of the window, in cycle
+  // last - k, so bank b is last requested in cycle last - 7 + b and is idle
+  // in the first reset cycle while its write is still waiting
+  task automatic write_lost_in_reset(input int bank);
+    int length;
+    int bundle;
+    logic [31:0] last;
+    logic [31:0] reset_cycle;
+    length = 40;
+    bundle = 480 + bank;
+    for (int k = 0; k < 8; k++)
+      redirect(k, {bench_base[15:0], 16'hfff0} - 32'(16 * (length - k)));
+    last = cycle + 32'(1 + length);
+    reset_cycle = last - 32'(6 - bank);
+    ticks(4);
+    send_code(bundle, 1, 14 + bank);
+    while (cycle < reset_cycle)
+      tick();
+    if (queue_head != queue_tail)
+      bench_fail("code beat not taken ahead of the reset");
+    rst_n = 1'b0;
+    tick();
+    rst_n = 1'b1;
+    bench_base = 0;
+    ticks(3);
+    expect_bundle(bank, bundle, code_word(bundle, 1));
+  endtask
+
   task automatic start(input int bundles);
     set_ready(100);
     for (int k = 0; k < 8; k++) begin
@@ -569,6 +641,8 @@ module ispm_tb;
 
   task automatic run_fill();
     int earlier;
+    logic [31:0] header_cycle;
+    int span;
     start(1024);
 
     // reload beside streaming cores, then read every written bundle
@@ -690,6 +764,24 @@ module ispm_tb;
     redirect(3, bundle_address(928));
     ticks(24);
     park(8'hff);
+
+    // a second write reaches its bank in the cycle the first is written
+    for (int offset = -1; offset < 23; offset++)
+      write_at_release(offset, 32 + 2 * offset);
+
+    // a whole reload with every core idle streams at one beat a cycle
+    earlier = queue_tail;
+    send_code(0, 4096, 80);
+    while (queue_head == earlier)
+      tick();
+    header_cycle = fire_cycle;
+    wait_fill();
+    span = int'(fire_cycle - header_cycle);
+    $display("fill rate: 4096 data beats in %0d cycles after the header", span);
+    if (span != 4096)
+      bench_fail($sformatf("4096 data beats took %0d cycles with no core requesting", span));
+    configure(16'h0000, 1'b0, 3'd0, 8'hff);
+    read_back(3968, 128);
   endtask
 
   task automatic run_reset();
@@ -778,6 +870,12 @@ module ispm_tb;
       redirect(k, bundle_address(600 + k));
     ticks(24);
     park(8'hff);
+
+    // a write held behind streams when reset takes effect is lost
+    send_code(4032, 64, 13);
+    configure(16'h0000, 1'b0, 3'd0, 8'hff);
+    for (int bank = 0; bank < 8; bank++)
+      write_lost_in_reset(bank);
   endtask
 
   task automatic run_range();
@@ -1108,8 +1206,8 @@ module ispm_tb;
       "loop": begin watchdog_cycles = 2000; run_loop(); end
       "latency": begin watchdog_cycles = 3000; run_latency(); end
       "conflict": begin watchdog_cycles = 8000; run_conflict(); end
-      "fill": begin watchdog_cycles = 4000; run_fill(); end
-      "reset": begin watchdog_cycles = 3000; run_reset(); end
+      "fill": begin watchdog_cycles = 10000; run_fill(); end
+      "reset": begin watchdog_cycles = 4000; run_reset(); end
       "range": begin watchdog_cycles = 3000; run_range(); end
       "ready": begin watchdog_cycles = 4000; run_ready(); end
       "redirect": begin watchdog_cycles = 3000; run_redirect(); end
