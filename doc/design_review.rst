@@ -1,7 +1,7 @@
 ISPM design review
 ==================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported a fault only where they could show the failing case. Findings 1 to 9 are serious and 10 to 15 minor. A second review of the corrected plan, also made before design work, gave cases A to E. Every fix below is part of the specification and the interface specification.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported a fault only where they could show the failing case. Findings 1 to 9 are serious and 10 to 15 minor. A second review, made by reading the plan and the requirements without running anything, gave cases A to E. Each held for the plan, and each was settled in the specification while the RTL was written. Every fix below is part of the specification and the interface specification.
 
 Bench runs are named as in the specification, section Verification. The message model and the prefetch pipeline model are the Murphi models run by ``make model``.
 

@@ -1,0 +1,109 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and FF for hold, from the sign-off command where it ran and from the flow's own report otherwise. Overflow is global routing's, DRC the router's violations and the sign-off DRC beyond the stock markers. Area is the standard-cell area of the level, without macros or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - models of 6603e9b
+     - protocol models
+     - checked, no error
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R02
+     - RTL before 7f79074, LB_DEPTH 12
+     - partition
+     - placed, ideal clocks
+     - +133.8 ps
+     - 0
+     - -0.7 ps (ideal)
+     -
+     -
+     - 1,818 um2 (synthesis)
+   * - R03
+     - RTL before 7f79074
+     - partition
+     - GDS, whole sign-off
+     - +111.9 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / 0
+     - 2,417 um2
+   * - R04
+     - 4eb72db flow, planned abstract
+     - top
+     - placed, ideal clocks
+     - 0 (from -94.5 ps)
+     - 0 (from -12,537 ps)
+     - +4.1 ps (ideal)
+     -
+     -
+     - 10,389 cells (synthesis)
+   * - R05
+     - RTL before 7f79074, partition views of 16:11
+     - top
+     - GDS, whole sign-off
+     - +89 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0 / 0
+     - 3,573 um2
+   * - R06
+     - RTL 7f79074, layouts of 17:10
+     - both, flat
+     - flat timing, scan shift, reset check
+     - +106.9 ps
+     - 0
+     - +1.8 ps
+     -
+     -
+     -
+   * - R07
+     - clean clone of dee410a (RTL frozen at 7f79074)
+     - partition
+     - GDS, whole sign-off (``make signoff``)
+     - +128.2 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0 / 0
+     - 2,416 um2
+   * - R08
+     - clean clone of dee410a
+     - CI
+     - ``.ci/run`` with an empty HOME: 11 steps passed, 18 min 25 s
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records of the runs that decided something:
+
+- R02 ``r02-partition-trial-placement.rst``
+- R03 ``r03-partition-first-signoff.rst``
+- R04 ``r04-top-trial-placement.rst``
+- R05 ``r05-top-first-signoff.rst``
+- R06 ``r06-flat-timing-and-measurements.rst``
+- R07 ``r07-clean-signoff.rst``
+
+``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
