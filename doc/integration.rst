@@ -119,16 +119,16 @@ Hand-off
      - LEF
    * - timing model
      - partition
-     - Liberty for each corner (SS, FF)
+     - Liberty for each corner (SS, TT, FF)
    * - budgets
      - partition
-     - SDC with the crossbar budgets derived from the placed top
+     - SDC with the crossbar budgets (estimates until derived from the placed top)
    * - netlist
      - partition and top
      - Verilog
    * - parasitics
      - partition and top
-     - SPEF for each corner
+     - SPEF, one for every corner because the kit has one set of RC rules
    * - constraints
      - partition and top
      - SDC for each mode (``func``, ``shift``)
@@ -136,4 +136,4 @@ Hand-off
      - block
      - a short record of each ECO made after closure and what it changed
 
-These are built by the Makefile from a clean checkout into ``build/`` and are not kept in the repository. Figures that rest on the typical-only SRAM view are estimates.
+``make handoff`` builds them from a clean checkout into ``build/handoff`` (the ECO record excepted, which is kept with the ECO), and they are not kept in the repository. The timing model comes for SS, TT and FF, and the SDC of each level holds both modes, selected by ``SIGNOFF_MODE``. The crossbar budgets in the partition's SDC are still the planned estimates. Figures that rest on the typical-only SRAM view are estimates.
