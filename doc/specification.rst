@@ -279,7 +279,7 @@ Clock gates (``ICGx1_ASAP7_75t_R`` inside ``ispm_clock_gate``) gate each loop-bu
 Scan
 ----
 
-Every flip-flop is a scan flip-flop of the SDFH type. It has only the QN output, so a chain inverts at each flip-flop. No flip-flop has an asynchronous reset. Each partition has two chains. The top has 16 chains, and chain 2k+j is partition k's chain j followed by a segment of the top's flip-flops near partition k. The chains are stitched by placement after the first global placement. With about 4,000 flip-flops in a partition, each partition chain holds about 2,000 (planned). Scan shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` is low in functional mode.
+Every flip-flop is a scan flip-flop of the SDFH type. It has only the QN output, so a chain inverts at each flip-flop. No flip-flop has an asynchronous reset. Each partition has two chains. The top has 16 chains, and chain 2k+j is partition k's chain j followed by a segment of the top's flip-flops near partition k. The chains are stitched by placement after the first global placement. With 4,148 flip-flops in a partition, each partition chain holds 2,074. Scan shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` is low in functional mode.
 
 Floorplan
 ---------
@@ -290,7 +290,7 @@ Floorplan
    * - item
      - plan
    * - die
-     - about 2:1, planned near 506 by 246 um, fixed at RTL freeze
+     - 441.828 by 247.590 um, fixed at RTL freeze
    * - north row
      - partitions 0 to 3 from west to east, orientation R0
    * - south row
@@ -304,7 +304,7 @@ Floorplan
    * - other pins of the top
      - ``fill_*``, ``clk``, ``rst_n`` and ``scan_*`` on the west edge at the spine
    * - partition
-     - planned near 118 by 90 um, set at RTL freeze from synthesis
+     - 101.952 by 90.720 um, fixed at RTL freeze from synthesis
    * - partition pins
      - fetch pins on the edge away from the spine, all other pins on the spine edge
    * - macros
@@ -317,7 +317,7 @@ In the frame of the partition the spine edge is south. The east macro stands in 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-Utilization counts standard cells with scan and the macros over the core area of the partition. The planned figures are below.
+Utilization counts standard cells with scan and the macros over the core area of the partition. The plan estimated the partition at about 20,000 cells, which gave a core near 118 x 90 um. The RTL was frozen at commit 7f79074, and the outline was then fixed from its netlist.
 
 .. list-table::
    :header-rows: 1
@@ -328,22 +328,19 @@ Utilization counts standard cells with scan and the macros over the core area of
    * - two macros
      - 16.72 x 84.0 um each
      - 2,809
-   * - scan flip-flops
-     - about 4,000 ``SDFHx1_ASAP7_75t_R`` at 0.3645 um2
-     - 1,458
-   * - other cells
-     - about 16,000 at an average of 0.09 um2
-     - 1,440
+   * - standard cells
+     - 8,381 synthesized cells, of them 4,148 flip-flops counted as ``SDFHx1_ASAP7_75t_R``
+     - 1,961
    * - total
      -
-     - 5,707
+     - 4,770
 
-At 54% the core needs 10,570 um2. The macros are 84 um tall and stand against the side edges, which sets the height near 90 um, and the width follows as 118 um (10,620 um2, 53.7%). The loop buffer (14 entries of 141 flip-flops) and the prefetch buffer (8 entries of 128) hold about 2,700 of the flip-flops. The outline is fixed at RTL freeze from the synthesized count and stays planned until then.
+At 54% the core needs 8,833 um2. The macros are 84 um tall and stand against the side edges, and with their halos they set the core height at 88.56 um (328 rows). The width follows as 1,848 sites of 0.054 um, 99.792 um, which gives 54.0%. A margin of 20 sites at each side and 4 rows at the top and bottom keeps the pins clear of the core's rails and straps, so the partition outline is 101.952 x 90.720 um. The loop buffer (14 entries of 141 flip-flops) and the prefetch buffer (8 entries of 128) hold about 3,000 of the flip-flops.
 
 Die
 ~~~
 
-Four partitions of 118 um and three channels of 10 um make 502 um, and about 2 um at each end gives 506 um. Two rows of 90 um and the 60 um spine make 240 um, and about 3 um above and below for the top's edge wiring gives 246 um. These figures follow the partition outline and are fixed with it.
+Four partitions of 101.952 um and three channels of 10 um make 437.8 um, and about 2 um at each end gives a die 441.828 um wide. Two rows of 90.72 um and the 60 um spine make 241.4 um, and about 3 um above and below for the top's edge wiring gives 247.590 um (917 rows). The die is therefore about 1.8:1, not the planned 2:1, because the partition came out narrower than planned.
 
 Spine
 ~~~~~
