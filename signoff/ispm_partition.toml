@@ -18,6 +18,12 @@ sdc = ["constraints/ispm_partition.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# grant-by-grant check of the bank arbiter and fill writes at the partition pins
+[[extra_bench]]
+top = "ispm_partition_tb"
+files = ["tb/ispm_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # scan enters after synthesis; chains are checked by the project's scan shift run
 [[inserted]]
 hold = { scan_en = 0 }
