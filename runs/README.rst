@@ -86,6 +86,46 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      - 0
      - 0 / 0
      - 2,416 um2
+   * - R07
+     - clean clone of dee410a
+     - top
+     - GDS, whole sign-off (``make signoff``)
+     - +94.1 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0 / 0
+     - 3,600 um2
+   * - R07
+     - clean clone of dee410a
+     - both, flat
+     - own checks of ``make signoff``
+     - +96.1 ps
+     - 0
+     - +3.5 ps
+     -
+     -
+     -
+   * - R09
+     - clone of 4ace865, R07's partition layout
+     - partition
+     - whole sign-off: SIGNOFF PASS
+     - +128.2 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0 / 0
+     - 2,416 um2
+   * - R10
+     - clone of 4ace865, R07's layouts
+     - top
+     - ``levels`` alone: pass
+     -
+     -
+     -
+     -
+     -
+     -
    * - R08
      - clean clone of dee410a
      - CI
@@ -104,6 +144,6 @@ Records of the runs that decided something:
 - R04 ``r04-top-trial-placement.rst``
 - R05 ``r05-top-first-signoff.rst``
 - R06 ``r06-flat-timing-and-measurements.rst``
-- R07 ``r07-clean-signoff.rst``
+- R07 to R10 ``r07-clean-signoff.rst``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

@@ -2,13 +2,13 @@
 
 ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in eight banks of two SRAM macros, one fetch port per core with a stream prefetcher (eight bundles ahead) and a 14-bundle loop buffer, the request and return crossbars between them, and a 128-bit AXI4-Stream fill port that loads code and configuration. It is built in ASAP7 at 850 MHz as one partition (`ispm_partition`: one bank, its arbiter and one core's prefetcher and loop buffer) placed eight times under a top (`ispm_top`: crossbars, fill decoder and distribution, reset pipeline).
 
-![ispm_top, routed](doc/images/ispm_top.png)
+![ispm_top, routed in R07, drawn by `make pictures`](doc/images/ispm_top.png)
 
 The block is **not signed off yet**: see Status below.
 
 ## Targets and results
 
-Every figure comes from the run named beside it. Run records are in `runs/`; `R07` is `make signoff` on a clean clone of commit `dee410a` (RTL frozen at `7f79074`).
+Every figure comes from the run named beside it. Run records are in `runs/`; `R07` is `make signoff` on a clean clone of commit `dee410a` (RTL frozen at `7f79074`), and `R09` and `R10` reran sign-off checks at commit `4ace865` on R07's layouts.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -19,24 +19,26 @@ Every figure comes from the run named beside it. Run records are in `runs/`; `R0
 | gap between bundles under bank conflicts | at most 49 cycles (specification's bound) | 43 | R07, bench `conflict` |
 | partition setup slack, SS, both modes | at least 0 | +128.2 ps | R07, partition sign-off |
 | partition hold slack, FF | at least 0 | +6.7 ps | R07, partition sign-off |
-| top setup / hold slack (partition by its timing view) | at least 0 | see R07 | R07, top sign-off |
-| flat setup / hold across both levels, eight contexts | at least 0 | +106.9 ps / +1.8 ps | R06 (layouts of 17:10, before the freeze commit) |
+| top setup / hold slack (partition by its timing view) | at least 0 | +94.1 ps / +10.2 ps | R07, top sign-off |
+| flat setup (SS) / hold (FF) across both levels, eight contexts | at least 0 | +96.1 ps / +3.5 ps | R07, `make flat-timing` |
 | static IR drop, partition | at most 1% | 0.31% | R07, partition sign-off |
-| static IR drop, top | at most 2% | see R07 | R07, top sign-off |
-| SLVT share, partition / top | at most 25% | 0.0% / 0.0% | R06, `make measure` |
+| static IR drop, top | at most 2% | 1.03% | R07, top sign-off |
+| SLVT share, partition / top | at most 25% | 0.0% (3 of 13,504) / 0.0% | R07, `make measure` |
 | channels between partitions | at most 12 um | 9.98 to 10.03 um | R07, `make check-floorplan` |
 | partition utilization at the floorplan | 54% | 54.0% | R07, `make check-floorplan` |
 | partition cells (synthesized, scan flops, no tap or fill) | about 20,000 planned | 8,381 | R07, partition sign-off |
-| top cells without partitions | about 16,000 planned | 10,389 | R05, synthesis |
-| scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 35,512 flops | R06, `make scan-shift` |
+| top cells without partitions | about 16,000 planned | 10,401 | R07, top sign-off |
+| scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | R07, `make scan-shift` |
 | no unknown control output after reset | none | pass | R07, `make reset-check` |
 | protocol models | no error within 5 minutes each | no error (151 s, 94 s) | R01, `make model` |
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS | R09, partition sign-off at 4ace865 |
+| sign-off verdict, top | SIGNOFF PASS | 28 passed, `levels` failed; `levels` passes alone once the partition passes | R07, R10 |
 
 The partition is far below its planned size even at the deepest loop buffer allowed (`LB_DEPTH` 14). Nothing was added to reach a size. The frozen outline is 101.952 x 90.720 um, and the die 441.828 x 247.590 um (about 1.8:1).
 
 ## Status
 
-`signoff/pending` lists every check that is not met, with its figure and cause. The layouts of both levels reached GDS, and every layout, timing and deck check of the sign-off command passes on them. The ECO of the requirements (a forced fill grant after 16 cycles of waiting) is not made yet.
+The partition gives SIGNOFF PASS (R09). The top passed every check but `levels` in its whole run (R07), which read the partition's earlier failing verdict; run alone after the partition passed, `levels` passes (R10). The block is therefore not signed off until one `make signoff` run gives SIGNOFF PASS at both levels, and `signoff/pending` is empty because no check fails at the current commit. The top's mutant check passes its bars with three survivors that have no better test yet (see `runs/r07-clean-signoff.rst`). The ECO of the requirements (a forced fill grant after 16 cycles of waiting) is not made yet, so a core that streams from one bank without a pause can hold a fill write, and the fence, indefinitely.
 
 ## Using it
 
