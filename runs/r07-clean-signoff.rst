@@ -41,3 +41,36 @@ A partition bench that predicts every grant was then added as an extra bench (co
 The own checks all passed in R07. Flat timing with eight partition contexts: setup +96.1 ps and hold +29.8 ps at SS, hold +3.5 ps at FF, and over 7 ns of setup slack in shift mode. The scan shift run passed on both partition chains (2,074 flops each) and all sixteen top chains (2,202 to 2,320 flops). The reset check passed on the RTL, the synthesized and the routed netlists. The measurements found no miss: SLVT 3 of 13,504 partition cells and none at the top, channels 9.984 to 10.032 um, port registers within 6.9 ps (partition) and 14.1 ps (top) of the mean clock arrival. Each check's bad case failed as it must.
 
 Not covered by these runs: the top's mutants kept three survivors (a fill-buffer fault that only delays a write by a cycle, the reset value of a pointer that is loaded before any use, and a fill write allowed in the first reset cycle), and sign-off DRC samples a fifth of the top's windows.
+
+Report excerpts
+---------------
+
+Partition, R09 (the last lines of the run):
+
+::
+
+    PASS  lvs          7 of 7 items passed, 102 s
+    PASS  slack        36 of 36 items passed, 237 s
+    PASS  ir           2 of 2 items passed, 1023 s
+    PASS  drc          3 of 3 items passed, 1231 s
+    PASS  mutants      2 of 2 items passed, 1244 s
+    SIGNOFF PASS ispm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, R07:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ispm_partition: build/signoff/ispm_partition/report.json says FAIL
+    PASS  lvs          7 of 7 items passed, 672 s
+    PASS  ir           2 of 2 items passed, 1600 s
+    PASS  drc          3 of 3 items passed, 5813 s
+    SIGNOFF FAIL ispm_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing, R07, func at SS (excerpt of its summary):
+
+::
+
+                    setup WNS  setup TNS   failing   hold WNS   hold TNS   failing
+    design               96.1        0.0         0       29.8        0.0         0
+    top                  96.1        0.0         0       35.8        0.0         0
