@@ -37,6 +37,6 @@ $(SIM_BUILD)/poppy/%.log: $(SIM_BUILD)/poppy/files.f
 	poppy sim -f $< --top ispm_tb --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS) \
 	  --cache $(SIM_BUILD)/poppy/cache --seed $(SIM_SEED) $(call sim_args,$*) > $@ 2>&1; $(call sim_judge,$@)
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-four-state
 sim: $(addprefix $(SIM_BUILD)/verilator/,$(addsuffix .log,$(SIM_RUNS)))
-sim-poppy: $(addprefix $(SIM_BUILD)/poppy/,$(addsuffix .log,$(SIM_RUNS)))
+sim-four-state: $(addprefix $(SIM_BUILD)/poppy/,$(addsuffix .log,$(SIM_RUNS)))
