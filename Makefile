@@ -20,7 +20,7 @@ HANDOFF = build/handoff
 
 help:
 	@echo "make test       continuous integration (what .ci/run calls)"
-	@echo "make sim        every bench run in the simulator, two-state (sim-poppy: four-state)"
+	@echo "make sim        every bench run in the simulator, two-state (sim-four-state: four-state)"
 	@echo "make model      protocol models, outside CI"
 	@echo "make signoff    every level from a clean checkout to GDS, sign-off and the own checks"
 	@echo "make handoff    the hand-off views under build/handoff"

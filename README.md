@@ -45,7 +45,7 @@ The partition gives SIGNOFF PASS (R09). The top passed every check but `levels` 
 | command | what it does |
 |---|---|
 | `make test` | continuous integration, as `.ci/run` calls it (about 20 minutes) |
-| `make sim`, `make sim-poppy` | every bench run, two-state and four-state |
+| `make sim`, `make sim-four-state` | every bench run, two-state and four-state |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
 | `make handoff` | the hand-off views under `build/handoff` (GDS, partition LEF and Liberty, netlists, SPEF, SDC) |
