@@ -466,8 +466,9 @@ module ispm_tb;
   endtask
 
   // core k issues its last request, at the end of the window, in cycle
-  // last - k, so bank b is last requested in cycle last - 7 + b and is idle
-  // in the first reset cycle while its write is still waiting
+  // last - k, so bank b gets its last request from cycle last - 7 + b; with
+  // rst_n low one cycle later the bank has no request in the first reset
+  // cycle but still holds the write
   task automatic write_lost_in_reset(input int bank);
     int length;
     int bundle;
@@ -609,6 +610,73 @@ module ispm_tb;
     ticks(60);
   endtask
 
+  // the early cores meet at the bank in one cycle and the others six cycles
+  // later, at the replay; after the winner the grants follow the denied list
+  // one every six cycles, and a first bundle comes four cycles after its grant
+  task automatic meet_at_bank(input int bank, input logic [7:0] early, input int winner);
+    int slot [8];
+    int next;
+    int expected;
+    slot[winner] = 0;
+    next = 1;
+    for (int k = 0; k < 8; k++) begin
+      if (early[k] && k != winner) begin
+        slot[k] = next;
+        next = next + 1;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (!early[k]) begin
+        slot[k] = next;
+        next = next + 1;
+      end
+    end
+
+    for (int k = 0; k < 8; k++)
+      if (early[k])
+        redirect(k, bundle_address(8 * (20 + 9 * k) + bank));
+    ticks(6);
+    for (int k = 0; k < 8; k++)
+      if (!early[k])
+        redirect(k, bundle_address(8 * (20 + 9 * k) + bank));
+    ticks(56);
+
+    for (int k = 0; k < 8; k++) begin
+      expected = early[k] ? 8 + 6 * slot[k] : 2 + 6 * slot[k];
+      if (last_latency[k] != expected)
+        bench_fail($sformatf("core %0d at bank %0d (early %b, first %0d) took %0d cycles, expected %0d",
+                             k, bank, early, winner, last_latency[k], expected));
+    end
+    park(8'hff);
+    ticks(10);
+  endtask
+
+  // core c + 2 is denied behind core c + 1 and redirected, so it misses its
+  // replay and leaves the list; its next bundle meets core c one cycle later,
+  // where fixed priority from core c decides
+  task automatic replay_missed(input int bank);
+    int first;
+    int middle;
+    int last;
+    first = bank;
+    middle = (bank + 1) % 8;
+    last = (bank + 2) % 8;
+    configure(16'h0000, 1'b1, 3'(first), 8'h00);
+    redirect(middle, bundle_address(8 * 30 + bank));
+    redirect(last, bundle_address(8 * 40 + bank));
+    ticks(6);
+    redirect(last, bundle_address(8 * 50 + (bank + 7) % 8));
+    tick();
+    redirect(first, bundle_address(8 * 60 + bank));
+    ticks(20);
+    if (last_latency[first] != 8 || last_latency[middle] != 8 || last_latency[last] != 8)
+      bench_fail($sformatf("cores %0d, %0d and %0d at bank %0d took %0d, %0d and %0d cycles, expected 8 each",
+                           first, middle, last, bank, last_latency[first], last_latency[middle],
+                           last_latency[last]));
+    park(8'hff);
+    ticks(10);
+  endtask
+
   task automatic run_conflict();
     int pattern [7][8] = '{
       '{0, 2, 65, 131, 193, 258, -1, -1},
@@ -637,6 +705,29 @@ module ispm_tb;
         conflict_pattern(pattern[p], 160);
     end
     print_figure("worst_core_wait_cycles", real'(worst_gap), 1'b1);
+
+    // eight cores at each bank, rotating from reset and fixed from each core,
+    // with the loop buffers empty or disabled so that every target misses
+    for (int bank = 0; bank < 8; bank++) begin
+      reset_block(2);
+      meet_at_bank(bank, 8'hff, 1);
+    end
+    for (int first = 0; first < 8; first++) begin
+      configure(16'h0000, 1'b1, 3'(first), 8'h00);
+      for (int bank = 0; bank < 8; bank++)
+        meet_at_bank(bank, 8'hff, first);
+    end
+
+    // cores listed at the replay of earlier ones
+    configure(16'h0000, 1'b1, 3'd0, 8'h00);
+    for (int bank = 0; bank < 8; bank++)
+      meet_at_bank(bank, 8'h07, 0);
+    configure(16'h0000, 1'b1, 3'd5, 8'h00);
+    for (int bank = 0; bank < 8; bank++)
+      meet_at_bank(bank, 8'he0, 5);
+
+    for (int bank = 0; bank < 8; bank++)
+      replay_missed(bank);
   endtask
 
   task automatic run_fill();
@@ -664,7 +755,7 @@ module ispm_tb;
       redirect(k, bundle_address(8 * 8 + k));
     ticks(12);
     earlier = settings_seen;
-    send_code(768, 24, 4);
+    send_code(768, 16, 4);
     send_config(16'h0000, 1'b0, 3'd0, 8'hff);
     ticks(40);
     if (settings_seen != earlier)
@@ -674,7 +765,38 @@ module ispm_tb;
     redirect(0, bundle_address(768));
     ticks(24);
     park(8'hff);
-    read_back(768, 24);
+    read_back(768, 16);
+
+    // the fence waits for a single write at each bank
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int k = 0; k < 8; k++)
+        redirect(k, bundle_address(8 * (8 + 6 * bank) + k));
+      ticks(12);
+      earlier = settings_seen;
+      send_code(832 + bank, 1, 9 + bank);
+      send_config(16'h0000, 1'b0, 3'd0, 8'hff);
+      ticks(24);
+      if (settings_seen != earlier)
+        bench_fail($sformatf("settings beat taken while a write to bank %0d waits behind streaming cores", bank));
+      park(8'hff);
+      wait_settings(earlier, 4);
+    end
+    read_back(832, 8);
+
+    // a configuration header with tlast sets no fence
+    for (int k = 0; k < 8; k++)
+      redirect(k, bundle_address(8 * 8 + k));
+    ticks(12);
+    send_code(800, 1, 8);
+    ticks(12);
+    push_beat(128'd2, 1'b1, 1'b1, 1'b0);
+    send_code(804, 1, 8);
+    ticks(8);
+    if (queue_head != queue_tail)
+      bench_fail("a configuration header with tlast held back the next packet");
+    park(8'hff);
+    configure(16'h0000, 1'b0, 3'd0, 8'hff);
+    read_back(800, 8);
 
     // new code at an unchanged base after the loop buffer held the old
     redirect(0, bundle_address(16));
@@ -1205,7 +1327,7 @@ module ispm_tb;
       "workload": begin watchdog_cycles = 4000; run_workload(); end
       "loop": begin watchdog_cycles = 2000; run_loop(); end
       "latency": begin watchdog_cycles = 3000; run_latency(); end
-      "conflict": begin watchdog_cycles = 8000; run_conflict(); end
+      "conflict": begin watchdog_cycles = 16000; run_conflict(); end
       "fill": begin watchdog_cycles = 10000; run_fill(); end
       "reset": begin watchdog_cycles = 4000; run_reset(); end
       "range": begin watchdog_cycles = 3000; run_range(); end
