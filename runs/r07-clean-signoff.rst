@@ -40,7 +40,7 @@ A partition bench that predicts every grant was then added as an extra bench (co
 
 The own checks all passed in R07. Flat timing with eight partition contexts: setup +96.1 ps and hold +29.8 ps at SS, hold +3.5 ps at FF, and over 7 ns of setup slack in shift mode. The scan shift run passed on both partition chains (2,074 flops each) and all sixteen top chains (2,202 to 2,320 flops). The reset check passed on the RTL, the synthesized and the routed netlists. The measurements found no miss: SLVT 3 of 13,504 partition cells and none at the top, channels 9.984 to 10.032 um, port registers within 6.9 ps (partition) and 14.1 ps (top) of the mean clock arrival. Each check's bad case failed as it must.
 
-Not covered by these runs: the top's mutants kept three survivors (a fill-buffer fault that only delays a write by a cycle, the reset value of a pointer that is loaded before any use, and a fill write allowed in the first reset cycle), and sign-off DRC samples a fifth of the top's windows.
+In R07 the top's mutants kept three survivors (a fill-buffer fault, the reset value of a pointer that is loaded before any use, and a fill write allowed in the first reset cycle). The bench of the next commit catches the first and third; the pointer's reset value stays a survivor, because a redirect loads the pointer before any port can show it. Sign-off DRC samples a fifth of the top's windows.
 
 Report excerpts
 ---------------

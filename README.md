@@ -38,7 +38,7 @@ The partition is far below its planned size even at the deepest loop buffer allo
 
 ## Status
 
-The partition gives SIGNOFF PASS (R09). The top passed every check but `levels` in its whole run (R07), which read the partition's earlier failing verdict; run alone after the partition passed, `levels` passes (R10). The block is therefore not signed off until one `make signoff` run gives SIGNOFF PASS at both levels, and `signoff/pending` is empty because no check fails at the current commit. The top's mutant check passes its bars with three survivors that have no better test yet (see `runs/r07-clean-signoff.rst`). The ECO of the requirements (a forced fill grant after 16 cycles of waiting) is not made yet, so a core that streams from one bank without a pause can hold a fill write, and the fence, indefinitely.
+The partition gives SIGNOFF PASS (R09). The top passed every check but `levels` in its whole run (R07), which read the partition's earlier failing verdict; run alone after the partition passed, `levels` passes (R10). The block is therefore not signed off until one `make signoff` run gives SIGNOFF PASS at both levels, and `signoff/pending` is empty because no check fails at the current commit. The top's mutant check passes its bars; its one survivor is the reset value of a pointer that a redirect loads before any port can show it (see `runs/r07-clean-signoff.rst`). The ECO of the requirements (a forced fill grant after 16 cycles of waiting) is not made yet, so a core that streams from one bank without a pause can hold a fill write, and the fence, indefinitely.
 
 ## Using it
 
