@@ -1,3 +1,9 @@
+# the place-and-route tool's own settings, which stand with the tools and
+# stay in the database from here on
+if {[info exists ::env(TOOL_SETTINGS_TCL)] && $::env(TOOL_SETTINGS_TCL) ne ""} {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
 # die from the partition outline
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -24,7 +24,7 @@ TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFL* DFF
 # The flow reads the netlist that synthesis copies into its results, and -o
 # keeps it from rebuilding that netlist with its own synthesis.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
-  WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+  WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final
@@ -49,7 +49,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_LEF) $(TOP_FLOW_DIR)/config.mk \
     $(addprefix $(TOP_FLOW_DIR)/,outline.tcl partitions.tcl pins.tcl pdn.tcl) \
-    $(PROJECT_ROOT)/flow/partition/scan_swap.tcl
+    $(PROJECT_ROOT)/flow/partition/scan_swap.tcl $(PNR_TOP_SETTINGS)
 	rm -f $(TOP_RESULTS)/[2-6]_*
 	$(TOP_ORFS) floorplan
 
