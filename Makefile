@@ -64,7 +64,7 @@ signoff-top:
 	signoff run signoff/ispm_top.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_top
 
 OWN_CHECKS = scan-shift scan-shift-bad reset-check reset-check-routed reset-check-bad \
-  flat-timing flat-timing-bad measure check-floorplan check-floorplan-bad
+  flat-timing flat-timing-bad budgets budgets-bad measure check-floorplan check-floorplan-bad
 
 own-checks:
 	status=0; \
@@ -85,9 +85,11 @@ signoff:
 	exit $$status
 
 # hand-off views: block GDS, partition abstract and timing models, netlists,
-# parasitics and constraints
+# parasitics, constraints, and the partition's budgets against the top's shares
 handoff: partition-abstract top-final
+	$(MAKE) budgets
 	mkdir -p $(HANDOFF)
+	cp $(CHECKS_BUILD)/budgets.txt $(HANDOFF)/ispm_partition_budgets.txt
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ispm_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ispm_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ispm_top.spef

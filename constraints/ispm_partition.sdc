@@ -40,39 +40,68 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# fetch port: the core's budget plus 30 ps of the top's wire from the die edge
+# The top's share of each crossing in ps, late for -max and early for -min,
+# for every class of pin. They come from the routed top read with the
+# partition's timing views in all eight places (the make target budgets,
+# scripts/crossbar_budgets.tcl): the worst late share at SS or FF plus 25 ps,
+# rounded up to 25 ps, and the worst early share less 10 ps, rounded down to
+# 25 ps and never above zero. The fetch budgets hold the top's 420 and 345 ps,
+# the top's wire and buffers to the die edge, and the offset between the top's
+# mean clock arrival and this partition's. Every crossbar, fill and
+# configuration pin is registered on both sides. The specification's port
+# budget table gives the measured shares beside these figures.
+set share_max_fetch_in 550
+set share_min_fetch_in -25
+set share_max_fetch_out 650
+set share_min_fetch_out 0
+set share_max_rsp_out 875
+set share_min_rsp_out 0
+set share_max_rsp_in 350
+set share_min_rsp_in 0
+set share_max_req_out 800
+set share_min_req_out 0
+set share_max_req_in 800
+set share_min_req_in 0
+set share_max_fill_in 575
+set share_min_fill_in 0
+set share_max_credit 625
+set share_min_credit 0
+set share_max_cfg 550
+set share_min_cfg 0
+set share_max_rst 300
+set share_min_rst 0
+
+# fetch port
 set fetch_inputs [get_ports {fetch_redirect_valid fetch_redirect_target[*] fetch_bundle_ready}]
 set fetch_outputs [get_ports {fetch_bundle_valid fetch_bundle_data[*] fetch_bundle_pc[*] fetch_bundle_error}]
-set_input_delay {*}$outside -max 450 $fetch_inputs
-set_input_delay {*}$outside -min 0 $fetch_inputs
-set_output_delay {*}$outside -max 375 $fetch_outputs
-set_output_delay {*}$outside -min 0 $fetch_outputs
-
-# crossbar, fill and configuration pins are registered on both sides. Their
-# delays are estimates of the top's share until placed timing of the top
-# replaces them.
+set_input_delay {*}$outside -max $share_max_fetch_in $fetch_inputs
+set_input_delay {*}$outside -min $share_min_fetch_in $fetch_inputs
+set_output_delay {*}$outside -max $share_max_fetch_out $fetch_outputs
+set_output_delay {*}$outside -min $share_min_fetch_out $fetch_outputs
 
 # return crossbar
-set_output_delay {*}$outside -max 850 [get_ports {rsp_out_*}]
-set_output_delay {*}$outside -min 0 [get_ports {rsp_out_*}]
-set_input_delay {*}$outside -max 300 [get_ports {rsp_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rsp_in_*}]
+set_output_delay {*}$outside -max $share_max_rsp_out [get_ports {rsp_out_*}]
+set_output_delay {*}$outside -min $share_min_rsp_out [get_ports {rsp_out_*}]
+set_input_delay {*}$outside -max $share_max_rsp_in [get_ports {rsp_in_*}]
+set_input_delay {*}$outside -min $share_min_rsp_in [get_ports {rsp_in_*}]
 
 # request crossbar
-set_output_delay {*}$outside -max 600 [get_ports {req_out_*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_out_*}]
-set_input_delay {*}$outside -max 600 [get_ports {req_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {req_in_*}]
+set_output_delay {*}$outside -max $share_max_req_out [get_ports {req_out_*}]
+set_output_delay {*}$outside -min $share_min_req_out [get_ports {req_out_*}]
+set_input_delay {*}$outside -max $share_max_req_in [get_ports {req_in_*}]
+set_input_delay {*}$outside -min $share_min_req_in [get_ports {req_in_*}]
 
 # fill and credit
-set_input_delay {*}$outside -max 500 [get_ports {fill_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_in_*}]
-set_output_delay {*}$outside -max 500 [get_ports fill_credit_return]
-set_output_delay {*}$outside -min 0 [get_ports fill_credit_return]
+set_input_delay {*}$outside -max $share_max_fill_in [get_ports {fill_in_*}]
+set_input_delay {*}$outside -min $share_min_fill_in [get_ports {fill_in_*}]
+set_output_delay {*}$outside -max $share_max_credit [get_ports fill_credit_return]
+set_output_delay {*}$outside -min $share_min_credit [get_ports fill_credit_return]
 
 # configuration and reset
-set_input_delay {*}$outside -max 500 [get_ports {cfg_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n}]
+set_input_delay {*}$outside -max $share_max_cfg [get_ports {cfg_*}]
+set_input_delay {*}$outside -min $share_min_cfg [get_ports {cfg_*}]
+set_input_delay {*}$outside -max $share_max_rst [get_ports rst_n]
+set_input_delay {*}$outside -min $share_min_rst [get_ports rst_n]
 
 # scan ports carry nothing in functional mode and keep a delay there only so
 # that no path is left unconstrained. While shifting they get 4 ns each side.

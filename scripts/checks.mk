@@ -106,3 +106,37 @@ pictures:
 	  IMAGE_LEFS="$(IMAGE_FAKERAM_LEF) build/flow/partition/views/ispm_partition.lef" \
 	  IMAGE_WIDTH=700 IMAGE_PNG=doc/images/ispm_top.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_top.log 2>&1
+
+# The top's share of each crossing at the partition's pins, against the
+# budgets in the partition's constraints, at both corners. The partition's
+# own session gives its mean insertion delay first.
+BUDGETS_OUT = $(CHECKS_BUILD)/budgets
+top_with_views = TIMING_NETLISTS=$(TOP_RESULTS)/6_final.v TIMING_TOP=ispm_top TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
+  TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_top.sdc
+
+.PHONY: budgets budgets-bad
+
+budgets: $(FLAT_INPUTS) $(PARTITION_VIEWS)/ispm_partition_WC.lib $(PARTITION_VIEWS)/ispm_partition_BC.lib
+	rm -rf $(BUDGETS_OUT)
+	mkdir -p $(BUDGETS_OUT)
+	$(foreach corner,WC BC, \
+	  $(call timing_session,func,$(corner),$(partition_level),port_clocks.tcl,$(BUDGETS_OUT)/clocks_partition_$(corner).log, \
+	    CLOCKS_OUT=$(BUDGETS_OUT)/clocks_partition_$(corner).txt) && \
+	  SIGNOFF_MODE=func TIMING_CORNER=$(corner) \
+	    TIMING_LIBS="$(call timing_libs,$(corner),$(call kit_corner,$(corner))) $(PARTITION_VIEWS)/ispm_partition_$(corner).lib" \
+	    $(top_with_views) BUDGET_INSERTION="$$(sed -n 's/^mean_all //p' $(BUDGETS_OUT)/clocks_partition_$(corner).txt)" \
+	    BUDGET_OUT=$(BUDGETS_OUT)/shares_$(corner).txt \
+	    $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/crossbar_budgets.tcl \
+	    > $(BUDGETS_OUT)/shares_$(corner).log 2>&1 &&) true
+	python3 -B $(CHECKS_DIR)/budgets.py --sdc $(PROJECT_ROOT)/constraints/ispm_partition.sdc \
+	  --shares $(BUDGETS_OUT)/shares_WC.txt --shares $(BUDGETS_OUT)/shares_BC.txt --out $(CHECKS_BUILD)/budgets.txt
+
+# A request crossbar budget of 100 ps, far under the top's share, must fail.
+budgets-bad:
+	test -s $(BUDGETS_OUT)/shares_WC.txt && test -s $(BUDGETS_OUT)/shares_BC.txt
+	sed 's/^set share_max_req_out .*/set share_max_req_out 100/' $(PROJECT_ROOT)/constraints/ispm_partition.sdc \
+	  > $(BUDGETS_OUT)/bad.sdc
+	! python3 -B $(CHECKS_DIR)/budgets.py --sdc $(BUDGETS_OUT)/bad.sdc \
+	  --shares $(BUDGETS_OUT)/shares_WC.txt --shares $(BUDGETS_OUT)/shares_BC.txt --out $(BUDGETS_OUT)/bad.txt
+	grep -q "^req_out .*fail: late share over the budget" $(BUDGETS_OUT)/bad.txt
+	grep -q "^FAIL budgets" $(BUDGETS_OUT)/bad.txt
