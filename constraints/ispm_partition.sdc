@@ -53,7 +53,7 @@ set outside [at_mean_arrival clk]
 set share_max_fetch_in 550
 set share_min_fetch_in -25
 set share_max_fetch_out 650
-set share_min_fetch_out 0
+set share_min_fetch_out -25
 set share_max_rsp_out 875
 set share_min_rsp_out 0
 set share_max_rsp_in 350

@@ -122,7 +122,7 @@ Hand-off
      - Liberty for each corner (SS, TT, FF)
    * - budgets
      - partition
-     - SDC with the crossbar budgets (estimates until derived from the placed top)
+     - the partition's SDC, whose port budgets are derived from the routed top, and ``ispm_partition_budgets.txt``, the top's measured share of each crossing against them
    * - netlist
      - partition and top
      - Verilog
@@ -136,4 +136,4 @@ Hand-off
      - block
      - a short record of each ECO made after closure and what it changed
 
-``make handoff`` builds them from a clean checkout into ``build/handoff`` (the ECO record excepted, which is kept with the ECO), and they are not kept in the repository. The timing model comes for SS, TT and FF, and the SDC of each level holds both modes, selected by ``SIGNOFF_MODE``. The crossbar budgets in the partition's SDC are still the planned estimates. Figures that rest on the typical-only SRAM view are estimates.
+``make handoff`` builds them from a clean checkout into ``build/handoff`` (the ECO record excepted, which is kept with the ECO), and they are not kept in the repository. The timing model comes for SS, TT and FF, and the SDC of each level holds both modes, selected by ``SIGNOFF_MODE``. The partition's port budgets are derived from the routed top's timing, as the specification's section on port budgets describes, and the hand-off's table shows the top's share of each crossing against them. Figures that rest on the typical-only SRAM view are estimates.

@@ -386,7 +386,7 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget.
+Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF.
 
 .. list-table::
    :header-rows: 1
@@ -395,69 +395,102 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - pins
      - input delay (ps)
      - output delay (ps)
+     - measured input share (ps)
+     - measured output share (ps)
      - status
    * - top
      - ``fetch<k>_*``
      - 420
      - 345
-     - fixed
+     -
+     -
+     - fixed by the plan
    * - top
      - ``fill_*``
      - 600
      - 600
-     - fixed
+     -
+     -
+     - fixed by the plan
    * - partition
-     - ``fetch_*``
-     - 450
-     - 375
-     - estimate, the top's budget plus 30 ps of top wire
+     - ``fetch_redirect_*``, ``fetch_bundle_ready``
+     - 550 / -25
+     -
+     - 513.2 / -7.3
+     -
+     - derived
+   * - partition
+     - ``fetch_bundle_*`` outputs
+     -
+     - 650 / -25
+     -
+     - 600.8 / 20.4
+     - derived
    * - partition
      - ``rsp_out_*``
      -
-     - 850
-     - estimate
+     - 875 / 0
+     -
+     - 836.0 / 52.3
+     - derived
    * - partition
      - ``req_out_*``
      -
-     - 600
-     - estimate
+     - 800 / 0
+     -
+     - 752.2 / 21.8
+     - derived
    * - partition
      - ``fill_credit_return``
      -
-     - 500
-     - estimate
+     - 625 / 0
+     -
+     - 583.7 / 51.2
+     - derived
    * - partition
      - ``rsp_in_*``
-     - 300
+     - 350 / 0
      -
-     - estimate
+     - 305.4 / 25.8
+     -
+     - derived
    * - partition
      - ``req_in_*``
-     - 600
+     - 800 / 0
      -
-     - estimate
+     - 759.3 / 28.1
+     -
+     - derived
    * - partition
      - ``fill_in_*``
-     - 500
+     - 575 / 0
      -
-     - estimate
+     - 547.4 / 31.6
+     -
+     - derived
    * - partition
      - ``cfg_*``
-     - 500
+     - 550 / 0
      -
-     - estimate
+     - 501.5 / 44.9
+     -
+     - derived
    * - partition
      - ``rst_n``
-     - 500
+     - 300 / 0
      -
-     - estimate
+     - 261.4 / 43.4
+     -
+     - derived
 
-The crossbar budgets are the top's share of each crossing, estimated from the floorplan. They are replaced by figures derived from placed top timing, which the partition's constraints then carry. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts.
+
+The measured shares above come from the routed top that the flow of commit dee410a built (the layout of run R07). The planned estimates (``rsp_out`` 850, ``req_out`` and ``req_in`` 600, ``rsp_in`` 300, fill, credit and configuration 500, ``rst_n`` 500, fetch 450 and 375) were under the measured shares in eight of ten classes. Two causes were read from the paths: the request crossbar's path from partition 0's ``req_out_valid`` to its station crosses the die through two gates and thirteen buffers, most of them added by the repair after global routing (752 ps of share), and the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carries six hold buffers that the router's repair added at the top and the output buffer, 252 ps at SS and 99 ps at FF, where sign-off still finds 111 ps of hold slack on it. The fetch output budget holds them. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~
 
-The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. Both include the top's wire from the die edge to the partition pin, estimated at 30 ps, which the partition's fetch budgets take up.
+The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 650 ps in place of the planned 450 and 375).
 
 Return crossbar
 ~~~~~~~~~~~~~~~
