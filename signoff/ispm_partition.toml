@@ -38,36 +38,64 @@ names = ["fetch_redirect_target[0]", "fetch_redirect_target[1]", "fetch_redirect
 reason = "bits 3 to 0 of a redirect target are ignored (the interface specification, section Ports of ispm_top)"
 
 # partition budgets, counted from the mean clock arrival inside the partition
+# and derived from the routed top's share of each crossing (make budgets)
 
-# fetch port: the top's 420 and 345 ps plus about 30 ps of top wire from the die edge
+# fetch port: the top's 420 and 345 ps, its wire and buffers to the die edge, and the offset between the two means
 [[timing.port]]
 name = "fetch_*"
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.375]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# return crossbar: the top's select and the farthest pair take most of the cycle
+# return crossbar
 [[timing.port]]
 name = "rsp_out_*"
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rsp_in_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# request crossbar
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# fill and credit
+[[timing.port]]
+name = "fill_in_*"
+input_ns = [0.0, 0.575]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = "req_*"
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+name = "fill_credit_return"
+output_ns = [0.0, 0.625]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# fill, credits, configuration and reset
+# configuration and reset
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports, which carry nothing in functional mode
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.500]
