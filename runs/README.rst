@@ -136,6 +136,46 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R11
+     - working build, d7a9476 (derived budgets, no repair against crosstalk)
+     - both
+     - GDS, flow report
+     - +75.9 ps / +121.9 ps
+     - 0
+     -
+     -
+     - 0 / -
+     -
+   * - R12
+     - working build, files of f903ede
+     - partition
+     - GDS, sign-off timing checks alone
+     - +107.4 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / -
+     - 2,453 um2
+   * - R12
+     - working build, files of f903ede
+     - top
+     - GDS, sign-off timing checks alone
+     - +63.0 ps
+     - 0
+     - +8.9 ps
+     - 24 (adjusted capacity, free tracks left)
+     - 0 / -
+     - 2,686 um2
+   * - R12
+     - working build, files of f903ede
+     - both, flat
+     - ``make flat-timing``, ``make budgets``
+     - +77.6 ps
+     - 0
+     - +8.0 ps
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -145,5 +185,6 @@ Records of the runs that decided something:
 - R05 ``r05-top-first-signoff.rst``
 - R06 ``r06-flat-timing-and-measurements.rst``
 - R07 to R10 ``r07-clean-signoff.rst``
+- R11 to R14 ``r11-derived-budgets.rst``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
