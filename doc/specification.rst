@@ -483,7 +483,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the signed-off layout (run R13) every share lies within its budget. The closest late share is the fetch inputs' 517.1 ps against 550, and the closest early shares are the request outputs' 4.0 ps against 0 and the fetch inputs' 2.7 ps against -25.
 
 The measured shares above come from the routed top that the flow of commit dee410a built (the layout of run R07). The planned estimates (``rsp_out`` 850, ``req_out`` and ``req_in`` 600, ``rsp_in`` 300, fill, credit and configuration 500, ``rst_n`` 500, fetch 450 and 375) were under the measured shares in eight of ten classes. Two causes were read from the paths: the request crossbar's path from partition 0's ``req_out_valid`` to its station crosses the die through two gates and thirteen buffers, most of them added by the repair after global routing (752 ps of share), and the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carries six hold buffers that the router's repair added at the top and the output buffer, 252 ps at SS and 99 ps at FF, where sign-off still finds 111 ps of hold slack on it. The fetch output budget holds them. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 

@@ -176,6 +176,46 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R13
+     - clean clone of 9d13552 (``make signoff``, 2 h 37 min, exit 0)
+     - partition
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +107.4 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / 0
+     - 2,424 um2
+   * - R13
+     - clean clone of 9d13552
+     - top
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +63.0 ps
+     - 0
+     - +8.9 ps
+     - 24 (adjusted capacity, free tracks left)
+     - 0 / 0
+     - 2,494 um2
+   * - R13
+     - clean clone of 9d13552
+     - both, flat
+     - own checks of ``make signoff``, all passed
+     - +77.6 ps
+     - 0
+     - +8.0 ps
+     -
+     -
+     -
+   * - R14
+     - clean clone of 9d13552
+     - CI
+     - ``.ci/run`` with an empty HOME: 11 steps passed, 20 min 49 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

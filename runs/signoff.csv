@@ -4,32 +4,32 @@ ispm_partition,bench_loop_bundles_per_cycle,1
 ispm_partition,bench_redirect_bank_cycles,8
 ispm_partition,bench_redirect_loop_cycles,2
 ispm_partition,bench_worst_core_wait_cycles,43
-ispm_partition,cell_area_um2,2416.39
+ispm_partition,cell_area_um2,2424.44
 ispm_partition,core_area_um2,5490.01
 ispm_partition,die_area_um2,9249.09
 ispm_partition,excepted_endpoints,0
 ispm_partition,exceptions,2
-ispm_partition,hold_slack_ns,0.006736
+ispm_partition,hold_slack_ns,0.006115
 ispm_partition,period_ns,1.176
-ispm_partition,power_mw,13.259
-ispm_partition,setup_slack_ns,0.128238
-ispm_partition,synth_cells,8381
+ispm_partition,power_mw,13.2389
+ispm_partition,setup_slack_ns,0.107374
+ispm_partition,synth_cells,8398
 ispm_partition,timed_endpoints,17808
-ispm_partition,wire_length_um,109677
+ispm_partition,wire_length_um,110058
 ispm_top,bench_bank_bundles_per_cycle,8
 ispm_top,bench_loop_bundles_per_cycle,1
 ispm_top,bench_redirect_bank_cycles,8
 ispm_top,bench_redirect_loop_cycles,2
 ispm_top,bench_worst_core_wait_cycles,43
-ispm_top,cell_area_um2,3600.09
+ispm_top,cell_area_um2,2494.3
 ispm_top,core_area_um2,109392
 ispm_top,die_area_um2,109392
 ispm_top,excepted_endpoints,0
 ispm_top,exceptions,2
-ispm_top,hold_slack_ns,0.010186
+ispm_top,hold_slack_ns,0.008896
 ispm_top,period_ns,1.176
-ispm_top,power_mw,114.532
-ispm_top,setup_slack_ns,0.094132
+ispm_top,power_mw,113.471
+ispm_top,setup_slack_ns,0.062972
 ispm_top,synth_cells,10401
 ispm_top,timed_endpoints,18370
-ispm_top,wire_length_um,547460
+ispm_top,wire_length_um,534725
