@@ -82,6 +82,8 @@ The first synthesis of the partition (scan flops counted, no tap, fill or macro)
 
 The top without its partitions synthesizes to 10,389 cells against the planned 16,000.
 
+The planned sizes are corrected to these results. The partition is planned at about 8,400 synthesized cells at ``LB_DEPTH`` 14 and the top without its partitions at about 10,400. Placed with taps, the clock trees and repair buffers, the block holds about 129,000 cells in all (eight partitions and the top), against the requirements' estimate of about 176,000. Nothing was added to reach the estimate and no function was cut. The sign-off limits allow twice the corrected sizes, 17,000 cells in the partition and 21,000 in the top, and hold the outline fixed at RTL freeze as a goal on the die area.
+
 Address map and memories
 ------------------------
 

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 20,000
-cells = 40000
+# twice the corrected estimate of 8,400 synthesized cells
+cells = 17000
 
 [timing]
 
@@ -30,3 +30,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# outline fixed at RTL freeze from 54% utilization: 101.952 x 90.720 um
+[[goal]]
+figure = "die_area_um2"
+min = 9248.0
+max = 9250.0

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 16,000, partitions excluded
-cells = 32000
+# twice the corrected estimate of 10,400, partitions excluded
+cells = 21000
 
 [timing]
 
@@ -65,3 +65,9 @@ max = 9
 [[goal]]
 figure = "bench_redirect_loop_cycles"
 max = 3
+
+# die fixed at RTL freeze from the partition outline: 441.828 x 247.590 um
+[[goal]]
+figure = "die_area_um2"
+min = 109390.0
+max = 109395.0
