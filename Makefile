@@ -11,10 +11,10 @@ include flow/partition/partition.mk
 include flow/top/top.mk
 include tests/tests.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT = build/signoff
-HANDOFF = build/handoff
 
 .PHONY: help test ci function-partition function-top signoff signoff-partition signoff-top own-checks handoff
 
@@ -83,17 +83,3 @@ signoff:
 	$(MAKE) signoff-top || { echo "FAILED: signoff-top"; status=1; }; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
-
-# hand-off views: block GDS, partition abstract and timing models, netlists,
-# parasitics, constraints, and the partition's budgets against the top's shares
-handoff: partition-abstract top-final
-	$(MAKE) budgets
-	mkdir -p $(HANDOFF)
-	cp $(CHECKS_BUILD)/budgets.txt $(HANDOFF)/ispm_partition_budgets.txt
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ispm_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ispm_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ispm_top.spef
-	cp $(PARTITION_VIEWS)/ispm_partition.lef $(PARTITION_VIEWS)/ispm_partition_*.lib $(HANDOFF)/
-	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/ispm_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/ispm_partition.spef
-	cp constraints/ispm_top.sdc constraints/ispm_partition.sdc $(HANDOFF)/
