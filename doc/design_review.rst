@@ -3,7 +3,9 @@ ISPM design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported a fault only where they could show the failing case. Findings 1 to 9 are serious and 10 to 15 minor. A second review, made by reading the plan and the requirements without running anything, gave cases A to E. Each held for the plan, and each was settled in the specification while the RTL was written. Every fix below is part of the specification and the interface specification.
 
-Bench runs are named as in the specification, section Verification. The message model and the prefetch pipeline model are the Murphi models run by ``make model``.
+The ECO's forced fill grant was reviewed by reading the plan, the specification and the arbiter's RTL, with eight cores streaming from distinct banks so that every bank has a request in every cycle. It gave cases E1 to E3, serious, and e4 to e6, minor. Their fixes are the ECO's rules, in section Forced fill grant (ECO) of both specifications, and apply to the ECO database alone.
+
+Bench runs are named as in the specification, section Verification. The ECO testbench is the frozen testbench with the ECO's patch applied. The message model and the prefetch pipeline model are the Murphi models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -114,5 +116,35 @@ Bench runs are named as in the specification, section Verification. The message 
      - serious
      - An error bundle is never recorded, so a loop ends at the last good bundle.
      - range run (loop ending at the last bundle of the window), prefetch pipeline model
+   * - E1
+     - A forced cycle met logic that takes every request as a read. With only the grant bits masked, the bank still loaded a read for core 0 (the old word at the write's row, or unknown data), and core 0 then received the responses of two banks ORed together. Without the mask, the merged address wrote the wrong row. Masking the requests instead dropped a listed core from the list, and the rotation restarted at core 0.
+     - serious
+     - A forced cycle is a fill cycle only, with no read, no response and no read index merged into the macro address. Every requesting core is denied as in any conflict, and the list and the rotation move as for a denial, in both arbitration modes.
+     - ECO testbench: the check of the partition and top testbenches that no response follows a forced cycle, and the reference model's exact prediction of each forced cycle and of the grants after it
+   * - E2
+     - A wait counted for the head write alone misses the requirement, and a figure read from that count can't fail. With a count that starts when a write reaches the head, a write arriving in cycle 0 is forced in cycle 16. A second write, arriving in cycle 2, reaches the head in cycle 17 and is forced in cycle 33, 31 cycles after its arrival, while a figure read from the count says 16.
+     - serious
+     - The fill wait counts from the arrival at the partition's ``fill_in`` pins to the write, and every write waits at most 16 cycles, with an age for each of the two buffered writes. The figure is measured at the pins, apart from the arbiter's ages.
+     - fill_starve run (``worst_fill_wait_cycles`` at most 16, back-to-back writes under full streaming in both modes, every bank forced), which reports the starvation on the frozen RTL
+   * - E3
+     - The clock leaf nearest the ECO room is gated. On the gate of the bank read data, the age count lost an edge after each forced cycle, so the second write was forced after 17 cycles, and it missed reset while the bank was idle. On the gate of the write buffer's head entry it never counted. A new load on a signed-off leaf would also use up its hold margin of 6.1 ps.
+     - serious
+     - The new flip-flops hang on an ungated leaf, found by walking the tree and stopping at clock gates, through a clock buffer of their own.
+     - the ECO's run record, which names the leaf; fill_starve and reset in mid-wait on the ECO netlist; sign-off hold at the partition and in flat timing
+   * - e4
+     - One streaming core visits a bank once in eight cycles, so a light test never forces a grant.
+     - minor
+     - All eight cores stream, and the run fails unless every bank took a forced grant in each mode.
+     - fill_starve run
+   * - e5
+     - The frozen testbench and reference model check rules that the ECO database breaks: fill writes only in cycles with no core request, the fence behind a streaming core, and the limits of 49 cycles between bundles and 56 to the first bundle.
+     - minor
+     - The ECO's patch changes those checks to the bounds of the interface specification, section Forced fill grant (ECO).
+     - ECO testbench passing on the ECO netlist, and the frozen testbench still passing on the frozen database
+   * - e6
+     - A goal of at most 16 cycles lets mutants of the limit or of the age clear survive.
+     - minor
+     - The testbenches predict the exact forced cycle.
+     - mutants in the ECO sign-off
 
 The reviewers also recomputed the return crossbar, the grant and SRAM paths, the loop-buffer cycle, the fetch ports in both row orientations, the spine height, the partition's spine-edge pins and the IR drop, and found them to hold. These are hand estimates, given in the specification, sections Floorplan and Timing. A later change to the architecture is reviewed in the same way and added to this table.

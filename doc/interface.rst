@@ -324,7 +324,7 @@ Each grant, by either rule, makes its core the one granted last.
 
 Wait bound. A denied core is granted in one of its next 8 replay cycles at the latest, that is at most 48 cycles after its first denial. In each of its replay cycles it is either granted, or an older listed core is granted and leaves the list; at most 7 cores are older than it, and cores listed later are behind it. In the stream at the port, a denial delays the bundle by 6 cycles for each replay, so with ``bundle_ready`` high two consecutive bundles are presented at most 49 cycles apart, and the first bundle after a redirect comes at most 56 cycles after it. The bound holds in both modes and for any mix of cores.
 
-A fill write takes the bank only in a cycle in which no core requests it. Its wait has no bound, so a core that streams from the bank without a break holds the write, and with it the fence, until the stream pauses. A read in the cycle after a write to the same bundle returns the written data.
+A fill write takes the bank only in a cycle in which no core requests it. Its wait has no bound, so a core that streams from the bank without a break holds the write, and with it the fence, until the stream pauses. The ECO database bounds the wait at 16 cycles (section Forced fill grant (ECO)). A read in the cycle after a write to the same bundle returns the written data.
 
 Fill port
 ---------
@@ -430,6 +430,72 @@ Where requests meet
      - taken
    * - ``rst_n`` low in the middle of a packet
      - the packet is lost; after reset, beats are dropped until a header
+
+Forced fill grant (ECO)
+-----------------------
+
+The rules of this section are those of the ECO, which makes a fill write take its bank after 16 cycles of waiting. The ECO database follows them. The frozen database follows the rest of this document alone, and for it this section does not apply. For the ECO database this section replaces the rules on fill writes in sections Bank arbitration, Fill port and Where requests meet wherever they differ, and everything it does not name is the same in both.
+
+Fill wait
+~~~~~~~~~
+
+A fill write arrives at its partition in the cycle after its ``fill_in_valid`` pulse. Its fill wait is the number of cycles from its arrival to the cycle before it is written, so it includes any time spent behind an earlier write in the buffer. Each write gives one ``fill_credit_return`` pulse in the cycle after it is written, and the pulses come in the order of the writes. With ``fill_in_valid`` in cycle t and the matching ``fill_credit_return`` in cycle c, the write is made in cycle c-1 and its fill wait is c - t - 2. Every write waits at most 16 cycles, the second write in the buffer included, so c is at most t+18.
+
+The buffer writes its older write (the head) first, and the second write becomes the head in the cycle after the head is written. A write that arrives in cycle a is written in the first cycle, from cycle a on, in which it is the head and the bank has no core request, and in cycle a+16 at the latest. The bank has a core request in a cycle when any ``req_in_valid`` bit was high at its pins in the cycle before. A write that is still waiting in cycle a+16 is the head by then, because the write ahead of it arrived earlier, and it is written in that cycle whatever the cores request. If the bank has a core request in that cycle, the cycle is a forced cycle. With a request at the bank in every cycle, every write is written exactly in cycle a+16, 16 cycles after its arrival.
+
+A reset clears the write buffer together with the count of each write's wait. A write not yet made when reset takes effect is lost, as in the frozen database.
+
+Forced cycle
+~~~~~~~~~~~~
+
+A forced cycle writes the head write and does nothing else. The bank reads no bundle in it, so no ``rsp_out_valid`` follows it and no core receives a bundle for it. The macros see the write's index alone, with no read index merged into it.
+
+Every core that requests the bank in a forced cycle is denied as in any conflict. A core that is not listed joins the list behind the cores already listed, with cores that join in the same cycle in increasing core number, and a listed core keeps its place. Each of them replays 6 cycles later. A listed core that makes no request in its replay cycle leaves the list, as in any other cycle. No core is granted, so the core granted last does not change. These rules are the same in rotating and in fixed mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (ECO database)
+     - outcome
+   * - a fill write and a core request at one bank in one cycle, the write waiting fewer than 16 cycles
+     - the core is granted; the write waits for a cycle with no request
+   * - a fill write that has waited 16 cycles and core requests at its bank
+     - the write is made; every requesting core is denied and replays, and no bundle is read
+
+Bounds
+~~~~~~
+
+The fill path has fixed depths, given below for a write to bank b in spine column j = b mod 4. The decoder sends a write in the cycle in which it takes the beat from its input buffer. It takes a code beat as soon as the beat is at the head of the buffer and its bank has a credit, which is the cycle after the transfer at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - code beat transferred at the fill port
+     - p
+   * - write sent by the decoder, when the beat is at the head of the buffer and its bank has a credit
+     - s = p+1
+   * - ``fill_in_valid`` at the partition
+     - t = s+2+j
+   * - write made (fill wait 0 to 16)
+     - w = t+1 to t+17
+   * - ``fill_credit_return`` at the partition
+     - c = w+1
+   * - the credit is back at the decoder, and the bank's next write can be sent
+     - c+2+j
+
+A credit is therefore back at most 22 + 2j cycles, 28 at the most, after the write that took it was sent.
+
+Fill port to bank write. A code beat transferred in cycle p that reaches the head of the buffer in cycle p+1 and finds a credit for its bank is written by cycle p+20+j, at most p+23. Otherwise it waits in the decoder's input buffer, which holds two beats. A bank is out of credits only while two of its writes are outstanding. Two writes to one bank leave the decoder at least two cycles apart, because a header lies between them, and a beat for that bank needs a header after the later one. The older of the two therefore left at least 4 cycles before the waiting beat reached the head of the buffer, so a code beat that reaches the head in cycle q is sent by q+24. A beat transferred in cycle p reaches the head in cycle p+1, or waits behind one beat that reached the head by cycle p and is sent by p+24. In that second case the beat is the next of the same packet, and the older outstanding write of its own bank left by cycle p-4, so its credit is back by p+24 too. Every code beat is therefore sent by p+25 and written by p+44+j, at most p+47, and its ``fill_credit_return`` pulse comes by cycle p+48. The worst case is reached at banks 3 and 7, with one-beat code packets to one bank while every bank has a request in every cycle.
+
+Fence. With the configuration header transferred in cycle h and the settings beat offered from cycle h+1, the settings beat is transferred in cycle T = max(h+3, w+4+j), taken over every earlier code write with its write cycle w and column j. The input buffer can hold one code beat ahead of the header. That beat reached the head by cycle h, so it is sent by h+24 and written by h+43+j, which gives T at most h+47+2j. Every other earlier write was sent by h+23 and gives T at most h+52. The settings beat is therefore transferred at most 53 cycles after the header (T at most h+53), where the frozen database gives no bound while a core streams from a bank with a waiting write.
+
+Denied core. A forced cycle grants no core, so a listed core whose replay cycle is forced is denied again, keeps its place and replays 6 cycles later without progress. A replay cycle that is not forced makes progress as in section Bank arbitration: the core is granted, or an older listed core is granted and leaves the list, and at most 7 cores are older. The core is therefore granted in its (8+F)th replay cycle at the latest, where F is the number of its replay cycles that are forced.
+
+The credits space the forced cycles of one bank. A third write can be sent to a bank only once the credit of the first is back, so it arrives at least 6 + 2j cycles after the first is written, and a forced write is made 16 cycles after its arrival. Any three forced cycles at bank b therefore span at least 22 + 2j cycles. The two buffered writes can be forced 6 cycles apart, and the decoder's rate adds no limit, since it sends one write a cycle and two to one bank at least two cycles apart. Replay cycles are 6 cycles apart, so three forced replay cycles span at least 24 cycles, and at most two of any four consecutive replay cycles are forced. Eight replay cycles that are not forced then come within 16 replay cycles, in the order forced, forced, not forced, not forced, four times over.
+
+A denied core is therefore granted at most 96 cycles after its first denial, in both modes and for any mix of cores, banks and fill writes. The bound assumes that the core keeps its request, with no redirect or reset. At banks 2, 3, 6 and 7 three forced replay cycles span at least 30 cycles, which gives 84 cycles there, and 96 is the bound for every bank. At the port, with ``bundle_ready`` high, two consecutive bundles are presented at most 97 cycles apart, and the first bundle after a redirect comes at most 104 cycles after it. The frozen database's bounds are 49 and 56 cycles (section Bank arbitration).
 
 Scan
 ----

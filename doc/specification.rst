@@ -195,7 +195,7 @@ When a configuration comes into force (cycle T+4 below), all loop buffers are cl
 Bank arbitration
 ----------------
 
-The rules are those of the interface specification, section Bank arbitration. Each bank captures the eight ``req_in`` slots in cycle 3 and grants at most one core in cycle 4. A fill write takes the bank only in a cycle with no core request. A core that is not granted is denied, and its request is dropped at the bank.
+The rules are those of the interface specification, section Bank arbitration. Each bank captures the eight ``req_in`` slots in cycle 3 and grants at most one core in cycle 4. A fill write takes the bank only in a cycle with no core request, and in the ECO database also after 16 cycles of waiting (section Forced fill grant (ECO)). A core that is not granted is denied, and its request is dropped at the bank.
 
 Rotation alone can't bound the wait of a core, because a denied core comes back only at its replay cycle and a rotating pointer may never find it there. Each bank therefore keeps its denied cores in the order of their first denial, and the oldest listed core that requests wins. Cores first denied in the same cycle are listed in increasing core number. The order is held in an age matrix of 28 pair bits, with a 3-bit replay counter for each core. A core leaves the list when it is granted, or when it does not request in its replay cycle (it has been redirected).
 
@@ -527,6 +527,32 @@ The rules below were settled after the design review of the plan and are part of
    * - A denied core waits at most 8 replays (48 cycles), and consecutive bundles are at most 49 cycles apart with ``bundle_ready`` high.
      - Rotation alone does not bound the wait of a core whose requests are dropped and replayed.
 
+Forced fill grant (ECO)
+-----------------------
+
+The ECO of the requirements, section 7, makes a fill write take its bank after 16 cycles of waiting, so that a core streaming from the bank can no longer starve it. The ECO database follows this section and the interface specification, section Forced fill grant (ECO), which gives the rules at the pins and derives the bounds on the fill path, the fence and a denied core's wait. The frozen database follows the rest of this document, which the ECO leaves as it stands. For the ECO database this section replaces the rule of sections Bank arbitration and Fill and configuration that a fill write takes the bank only in a cycle with no core request, and the wait of the settings beat at the fence becomes bounded.
+
+Write ages
+~~~~~~~~~~
+
+Each bank arbiter keeps the age of each buffered write in a 5-bit register, ``head_age`` for the head write and ``second_age`` for the second. A write's age is 0 in its arrival cycle, the cycle after ``fill_in_valid`` at the partition pins, and grows by one in every cycle that the write stays in the buffer. When the head write is written, ``head_age`` takes ``second_age`` + 1 if a second write moves up, and 0 otherwise. ``second_age`` is 0 while there is no second write and after the second write moves up. A write that enters the head directly, into an empty buffer or in the cycle in which the only write is written, starts at 0 in the same way.
+
+In a cycle in which ``head_age`` equals ``FILL_WAIT_LIMIT`` (16, a parameter of ``ispm_bank_arbiter``), the head write takes the bank whatever the cores request. The second write is always younger than the head, so it moves up with an age of at most 16 and is written at 16 at the latest. Every write is therefore written at most 16 cycles after its arrival. Both ages clear on the block reset together with the write buffer, and fill writes are held off in reset cycles as in the frozen database.
+
+Forced cycle
+~~~~~~~~~~~~
+
+A cycle in which the head write takes the bank at age 16 while a core requests is forced. The arbiter masks every grant bit, holds ``grant_valid`` low and sets ``fill_grant``. The bank merges the read and write terms of the macro address and selects with an or, and with no grant bit set the read terms are zero, so the macros see the write's row alone. The valid of the bank read register is loaded from ``grant_valid``, so no response leaves the bank, and the clock gate of the read data stays closed. Every requesting core is denied in that cycle, so the list with its pair bits and the replay counters move exactly as for any denial. The rotation mask is kept in every cycle with ``grant_valid`` low, and in fixed mode the start mask comes from the ``cfg`` pins as in every cycle.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO adds the two age registers, with their compare and update logic, to the arbiter of each partition, and brings the second entry's valid from the write buffer to the arbiter. That is ten new flip-flops in each partition. They are scan flip-flops like all others, reset by the partition's block reset and stitched into one of the partition's two chains. They are clocked from an ungated leaf of the partition's existing clock tree through a clock buffer of their own, so that no signed-off leaf gains load. The leaf is found by walking the tree and stopping at clock gates, because the leaves nearest the ECO room are gated (the design review, case E3), and the ECO's run record names it. The new cells are placed in the ECO room beside the south ends of the macros, next to the arbiter. The outline, pins, macros and every other cell stay where they are. The top's database is not changed, and it takes the partition's new GDS and timing views.
+
+The frozen RTL and scripts are kept as they are, so that make still rebuilds the frozen database. The changes to the RTL, the reference model and the testbench are a patch in ``eco/`` that make applies to a copy. The ECO database is signed off at both levels and by flat timing, with its own sign-off configurations. They keep the same limits, list what must stay as in the frozen database, and add a goal of at most 16 cycles on the worst fill wait.
+
+The ECO's testbench is the frozen testbench with the patch applied. Its reference model predicts each forced cycle exactly, from the arrival of each write and the requests at its bank, and the grants that follow it. The partition and top testbenches check that no response follows a forced cycle. The conflict and fill runs hold the bundle gaps, the first bundle after a redirect and the settings beat to the bounds of the interface specification, section Forced fill grant (ECO), in place of the frozen ones. The fill_starve run of section Verification is added. The frozen testbench still runs unchanged on the frozen database.
+
 Verification
 ------------
 
@@ -560,8 +586,10 @@ The self-checking testbench drives ``ispm_top`` alone and compares its outputs w
      - each loop buffer disabled while it serves a loop
    * - random
      - a seeded mix of redirects, ready, fills and configuration
+   * - fill_starve
+     - ECO testbench only: back-to-back fill writes to every bank while all eight cores stream from distinct banks, so that every bank has a request in every cycle, in rotating and fixed mode. The fill wait of each write is measured at the partition pins as the interface specification defines it, section Forced fill grant (ECO), apart from the arbiter's ages. The run fails unless every bank took a forced grant in each mode. On the frozen RTL the same run reports the starved writes.
 
-The testbench prints four figures, each from one run only.
+The testbench prints four figures, and the ECO's testbench a fifth, each from one run only.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +615,10 @@ The testbench prints four figures, each from one run only.
      - latency
      - the worst redirect-to-first-bundle latency from a loop buffer
      - at most 3 (design 2)
+   * - ``FIGURE worst_fill_wait_cycles``
+     - fill_starve (ECO testbench)
+     - the worst fill wait over every bank, measured at the partition pins, with all eight cores streaming, in both arbitration modes
+     - at most 16 (design 16)
 
 Latency counts from the cycle with ``redirect_valid`` high (cycle 0) to the first cycle in which ``bundle_valid`` is high with the first bundle.
 
