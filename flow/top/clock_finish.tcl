@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold at both corners, then legalize
-repair_timing_helper
+repair_timing_helper -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -73,8 +73,22 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_finish.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -repair_clock_nets -max_skew 30
 
-# repair after the tree and at global route, at both corners
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired after the tree with 10 ps in hand, which covers the move
+# from the placement's wire estimate to the global routes. At global route the
+# repair mends only the ends that miss: with a margin of 0 or more, the
+# router's repair also pads every port and partition path that meets hold by
+# less than about 50 ps, which no sign-off check asks for (R13: about 2,570 of
+# the 2,740 buffers it added there).
+export TOP_CTS_HOLD_MARGIN = 10
+export HOLD_SLACK_MARGIN = -0.1
+
+# Hold repair spends setup slack down to this margin. With none, it stacked
+# the fill port's hold buffers ahead of the input buffers, which the decode
+# paths to the fence and tready registers share.
+export SETUP_SLACK_MARGIN = 50
+
+# global route, with the port budgets picked again on its wires
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_prepare.tcl
 
 # Rows are filled after detailed routing. Decap cells carry M1 shapes of their
 # own, so they are left out to keep clear of the wires. The platform adds its

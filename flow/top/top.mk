@@ -77,7 +77,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.def \
 # global route with repair, detailed route, antennas and filler cells
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_prepare.tcl
 	rm -f $(TOP_RESULTS)/[5-6]_*
 	$(TOP_ORFS) route
 
