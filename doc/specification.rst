@@ -418,81 +418,81 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - ``fetch_redirect_*``, ``fetch_bundle_ready``
      - 550 / -25
      -
-     - 513.2 / -7.3
+     - 511.8 / -1.8
      -
      - derived
    * - partition
      - ``fetch_bundle_*`` outputs
      -
-     - 650 / -25
+     - 450 / -25
      -
-     - 600.8 / 20.4
+     - 422.3 / -2.9
      - derived
    * - partition
      - ``rsp_out_*``
      -
-     - 875 / 0
+     - 775 / 0
      -
-     - 836.0 / 52.3
+     - 747.5 / 26.0
      - derived
    * - partition
      - ``req_out_*``
      -
-     - 800 / 0
+     - 675 / 0
      -
-     - 752.2 / 21.8
+     - 641.6 / 12.0
      - derived
    * - partition
      - ``fill_credit_return``
      -
-     - 625 / 0
+     - 400 / 0
      -
-     - 583.7 / 51.2
+     - 366.2 / 7.3
      - derived
    * - partition
      - ``rsp_in_*``
-     - 350 / 0
+     - 325 / 0
      -
-     - 305.4 / 25.8
+     - 294.6 / 26.1
      -
      - derived
    * - partition
      - ``req_in_*``
-     - 800 / 0
+     - 700 / 0
      -
-     - 759.3 / 28.1
+     - 664.4 / 25.1
      -
      - derived
    * - partition
      - ``fill_in_*``
-     - 575 / 0
+     - 525 / 0
      -
-     - 547.4 / 31.6
+     - 478.5 / 35.5
      -
      - derived
    * - partition
      - ``cfg_*``
-     - 550 / 0
+     - 500 / 0
      -
-     - 501.5 / 44.9
+     - 462.8 / 40.6
      -
      - derived
    * - partition
      - ``rst_n``
-     - 300 / 0
+     - 275 / 0
      -
-     - 261.4 / 43.4
+     - 241.7 / 46.4
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the signed-off layout (run R13) every share lies within its budget. The closest late share is the fetch inputs' 517.1 ps against 550, and the closest early shares are the request outputs' 4.0 ps against 0 and the fetch inputs' 2.7 ps against -25.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the layout of run R15 every share lies within its budget. The closest late shares are the fetch inputs' 511.8 ps against 550 and the request outputs' 641.6 ps against 675, and the closest early share is the credit output's 7.3 ps against 0.
 
-The measured shares above come from the routed top that the flow of commit dee410a built (the layout of run R07). The planned estimates (``rsp_out`` 850, ``req_out`` and ``req_in`` 600, ``rsp_in`` 300, fill, credit and configuration 500, ``rst_n`` 500, fetch 450 and 375) were under the measured shares in eight of ten classes. Two causes were read from the paths: the request crossbar's path from partition 0's ``req_out_valid`` to its station crosses the die through two gates and thirteen buffers, most of them added by the repair after global routing (752 ps of share), and the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carries six hold buffers that the router's repair added at the top and the output buffer, 252 ps at SS and 99 ps at FF, where sign-off still finds 111 ps of hold slack on it. The fetch output budget holds them. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class but the fetch inputs is derived again by the rule above, and the partition's constraints take the tighter figures. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~
 
-The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 650 ps in place of the planned 450 and 375).
+The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 450 ps in place of the planned 450 and 375).
 
 Return crossbar
 ~~~~~~~~~~~~~~~
