@@ -11,6 +11,7 @@ HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
 HANDOFF_PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/partition/views
 HANDOFF_SIGNOFF_TOP ?= $(PROJECT_ROOT)/build/signoff/ispm_top
 HANDOFF_SOURCES ?= partition-abstract top-final
+HANDOFF_RECORDS ?=
 
 HANDOFF ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK ?= $(PROJECT_ROOT)/build/handoff_work
@@ -152,4 +153,5 @@ handoff: $(HANDOFF_SOURCES)
 	cp $(HANDOFF_SPEF_DIR)/*.spef $(HANDOFF_SDC_DIR)/*.sdc $(HANDOFF)/
 	cp $(HANDOFF_WORK)/checks/budgets.txt $(HANDOFF)/ispm_partition_budgets.txt
 	cp $(HANDOFF_COMPARE)/ports.txt $(HANDOFF)/ispm_top_ports.txt
+	$(if $(HANDOFF_RECORDS),cp $(addprefix $(PROJECT_ROOT)/,$(HANDOFF_RECORDS)) $(HANDOFF)/)
 	ls -l $(HANDOFF)

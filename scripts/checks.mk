@@ -4,6 +4,7 @@ PROJECT_ROOT := $(abspath $(CHECKS_DIR)/..)
 include $(PROJECT_ROOT)/tools/tools.mk
 
 CHECKS_BUILD = $(PROJECT_ROOT)/build/checks
+MEASURE_RUN_SUFFIX ?=
 PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow/partition/results/asap7/ispm_partition/base
 TOP_RESULTS ?= $(PROJECT_ROOT)/build/flow/top/results/asap7/ispm_top/base
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/partition/views
@@ -90,7 +91,7 @@ measure: $(MEASURE_INPUTS)
 	  --top-def $(TOP_RESULTS)/6_final.def --top-floorplan-def $(MEASURE_OUT)/top_floorplan.def \
 	  --top-config $(PROJECT_ROOT)/flow/top/config.mk \
 	  $(addprefix --clocks ,$(foreach level,partition top,$(foreach corner,WC BC,$(MEASURE_OUT)/clocks_$(level)_$(corner).txt))) \
-	  --signoff $(PROJECT_ROOT)/build/signoff --out $(CHECKS_BUILD)/measure.txt
+	  --signoff $(PROJECT_ROOT)/build/signoff --run-suffix "$(MEASURE_RUN_SUFFIX)" --out $(CHECKS_BUILD)/measure.txt
 
 # layout pictures for the README, drawn by OpenROAD from the routed DEFs
 IMAGE_PARTITION_DEF = build/flow/partition/results/asap7/ispm_partition/base/6_final.def

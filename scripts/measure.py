@@ -165,10 +165,10 @@ def measure_clocks(table, path):
                 "within %.1f ps" % bound, furthest <= bound, fails=False)
 
 
-def measure_ir(table, folder):
+def measure_ir(table, folder, suffix):
     for name, share in sorted(IR_SHARE_PCT.items()):
         level = name.replace("ispm_", "")
-        path = os.path.join(folder, name, "report.json")
+        path = os.path.join(folder, name + suffix, "report.json")
         figures = {}
         if os.path.exists(path):
             with open(path) as stream:
@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--top-config", required=True, help="the top's flow settings")
     parser.add_argument("--clocks", action="append", default=[], help="clock arrivals at the port registers")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
+    parser.add_argument("--run-suffix", default="", help="suffix of the runs' names, such as _eco")
     parser.add_argument("--out", required=True, help="table to write")
     arguments = parser.parse_args()
 
@@ -201,7 +202,7 @@ def main():
               ("top", lambda: measure_level(checker, table, "top")),
               ("floorplan", lambda: measure_floorplan(checker, table))]
     steps += [(path, lambda path=path: measure_clocks(table, path)) for path in arguments.clocks]
-    steps += [("IR drop", lambda: measure_ir(table, arguments.signoff))]
+    steps += [("IR drop", lambda: measure_ir(table, arguments.signoff, arguments.run_suffix))]
     for name, step in steps:
         try:
             step()
