@@ -13,7 +13,7 @@ HANDOFF_PARTITION_RESULTS = $(ECO_RESULTS)
 HANDOFF_PARTITION_VIEWS = $(ECO_VIEWS)
 HANDOFF_TOP_GDS = $(TOP_ECO_BUILD)/6_final.gds
 HANDOFF_SIGNOFF_TOP = $(PROJECT_ROOT)/build/signoff/ispm_top_eco
-HANDOFF_RECORDS = runs/r16-eco.rst
+HANDOFF_RECORDS = runs/r17-eco.rst
 include tools/sim.mk
 include model/model.mk
 include flow/partition/partition.mk

@@ -58,9 +58,9 @@ set share_max_rsp_out 775
 set share_min_rsp_out 0
 set share_max_rsp_in 325
 set share_min_rsp_in 0
-set share_max_req_out 675
+set share_max_req_out 750
 set share_min_req_out 0
-set share_max_req_in 700
+set share_max_req_in 750
 set share_min_req_in 0
 set share_max_fill_in 525
 set share_min_fill_in 0

@@ -438,7 +438,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
    * - partition
      - ``req_out_*``
      -
-     - 675 / 0
+     - 750 / 0
      -
      - 641.6 / 12.0
      - derived
@@ -458,7 +458,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - derived
    * - partition
      - ``req_in_*``
-     - 700 / 0
+     - 750 / 0
      -
      - 664.4 / 25.1
      -
@@ -487,7 +487,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
 
 The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the layout of run R15 every share lies within its budget. The closest late shares are the fetch inputs' 511.8 ps against 550 and the request outputs' 641.6 ps against 675, and the closest early share is the credit output's 7.3 ps against 0.
 
-The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class but the fetch inputs is derived again by the rule above, and the partition's constraints take the tighter figures. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class but the fetch inputs is derived again by the rule above, and the partition's constraints take the tighter figures. The request crossbar's late shares moved by up to 74 ps between two layouts of the new flow (``req_out`` 641.6 and 715.6 ps, ``req_in`` 664.4 and 709.7 ps), so both of its budgets take the larger layout's figure, 750 ps. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~

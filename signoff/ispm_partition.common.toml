@@ -50,8 +50,8 @@ load_ff = 4.0
 # request crossbar
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.700]
-output_ns = [0.0, 0.675]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
