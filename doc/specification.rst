@@ -388,7 +388,7 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF.
+Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, and over the three layouts of runs R15 and R16.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - ``fetch_redirect_*``, ``fetch_bundle_ready``
      - 550 / -25
      -
-     - 511.8 / -1.8
+     - 512.5 / -9.9
      -
      - derived
    * - partition
@@ -426,68 +426,68 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      -
      - 450 / -25
      -
-     - 422.3 / -2.9
+     - 422.8 / -5.7
      - derived
    * - partition
      - ``rsp_out_*``
      -
      - 775 / 0
      -
-     - 747.5 / 26.0
+     - 748.3 / 26.0
      - derived
    * - partition
      - ``req_out_*``
      -
-     - 750 / 0
+     - 750 / -25
      -
-     - 641.6 / 12.0
+     - 715.6 / 7.5
      - derived
    * - partition
      - ``fill_credit_return``
      -
-     - 400 / 0
+     - 475 / -25
      -
-     - 366.2 / 7.3
+     - 425.4 / 1.6
      - derived
    * - partition
      - ``rsp_in_*``
-     - 325 / 0
+     - 350 / 0
      -
-     - 294.6 / 26.1
+     - 309.0 / 17.7
      -
      - derived
    * - partition
      - ``req_in_*``
-     - 750 / 0
+     - 800 / 0
      -
-     - 664.4 / 25.1
+     - 763.8 / 21.2
      -
      - derived
    * - partition
      - ``fill_in_*``
      - 525 / 0
      -
-     - 478.5 / 35.5
+     - 478.5 / 27.2
      -
      - derived
    * - partition
      - ``cfg_*``
-     - 500 / 0
+     - 575 / 0
      -
-     - 462.8 / 40.6
+     - 528.9 / 39.7
      -
      - derived
    * - partition
      - ``rst_n``
      - 275 / 0
      -
-     - 241.7 / 46.4
+     - 241.7 / 39.9
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the layout of run R15 every share lies within its budget. The closest late shares are the fetch inputs' 511.8 ps against 550 and the request outputs' 641.6 ps against 675, and the closest early share is the credit output's 7.3 ps against 0.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. The budgets above take the rule over the three layouts of the top that the flow without hold padding gave (runs R15 and R16), because the top's share of a crossing moved by up to 100 ps from one layout to the next (``req_in`` 664.4, 709.7 and 763.8 ps). The top is laid out against the partition's timing view, not against these budgets, so a share is held only by the check after each layout. The closest late shares are the configuration inputs' 528.9 ps against 575 and the request inputs' 763.8 ps against 800, and the closest early share is the credit output's 1.6 ps against -25.
 
-The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class but the fetch inputs is derived again by the rule above, and the partition's constraints take the tighter figures. The request crossbar's late shares moved by up to 74 ps between two layouts of the new flow (``req_out`` 641.6 and 715.6 ps, ``req_in`` 664.4 and 709.7 ps), so both of its budgets take the larger layout's figure, 750 ps. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The measured shares above come from the routed tops of runs R15 and R16, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class is derived again by the rule above. The fetch outputs, the return and request outputs, the fill and reset inputs and the credit take tighter figures than before, and the configuration inputs 25 ps more. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~

@@ -115,7 +115,16 @@ R13's buffers by cause, after the tree and at global route:
 
 The remaining groups. The fill port's inputs need about 45 to 55 ps a bit, since a ``-min`` of 0 counted from the mean meets 5% OCV on both clock paths; the top's own sign-off needs about 340 of the 704, and the rest cover the flat offset. About 150 of the scan-input buffers sit at the request stations, whose extra hold uncertainty applies to their scan hops too; the top alone needs about 66. The request stations' 122 keep the ``req_out`` budget's ``-min`` of 0. The 77 at the fetch outputs come only from the flow timer's output pessimism, which sign-off does not share and which this fix leaves in place. ``scan_en`` is free in layout, so its fan-out to the scan enables gets hold repair that sign-off, which holds it constant in both modes, does not time.
 
-The partition's budgets were derived again from this top (``make budgets``) and the constraints took the tighter figures in commit 6c69c9b: fetch outputs 450 ps (was 650), ``rsp_out`` 775 (875), ``req_out`` 675 (800), ``req_in`` 700 (800), ``rsp_in`` 325 (350), ``fill_in`` 525 (575), credit 400 (625), configuration 500 (550), ``rst_n`` 275 (300). The fetch inputs stay at 550 ps. The first clean layout under these budgets (R16, a clean clone of 6c69c9b) passed sign-off's slack group at both levels, but its top gave the request crossbar late shares of 715.6 ps (``req_out``) and 709.7 ps (``req_in``), over the new 675 and 700; both request budgets took that layout's figure, 750 ps.
+The partition's budgets were derived again from this top (``make budgets``): fetch outputs 450 ps (was 650), ``rsp_out`` 775 (875), ``req_out`` 675 (800), ``req_in`` 700 (800), ``rsp_in`` 325 (350), ``fill_in`` 525 (575), credit 400 (625), configuration 500 (550), ``rst_n`` 275 (300), fetch inputs unchanged at 550 (commit 6c69c9b). Two clean layouts under them followed (R16, clean clones of 6c69c9b and of the next commit). Both passed sign-off's slack group, but the top's shares moved by up to 100 ps between the three layouts, and each of the two failed ``make budgets`` (``req_out`` 715.6 against 675, ``req_in`` 709.7 against 700; then ``req_in`` 763.8 against 750, credit 425.4 against 400 and configuration 528.9 against 500):
+
+.. code-block:: text
+
+   class         late    max  gives   early    min  gives  worst late at                                verdict
+   req_in       763.8    750    800    27.3      0      0  u_partition0/req_in_index[68]                fail: late share over the budget
+   credit       425.4    400    475     1.6      0    -25  u_partition3/fill_credit_return              fail: late share over the budget
+   cfg          528.9    500    575    44.7      0      0  u_partition3/cfg_bank_base[0]                fail: late share over the budget
+
+The top is laid out against the partition's timing view and not against the budgets, so its share of a crossing floats with the partition's own slack. The budgets now take the rule over all three layouts: fetch outputs 450, ``rsp_out`` 775, ``req_out`` 750 with ``-min`` -25, ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 525, credit 475 with ``-min`` -25, configuration 575, ``rst_n`` 275, fetch inputs 550. Against R13 that gives 200 ps back to the partition at the fetch outputs, 150 at the credit, 100 at ``rsp_out``, 50 at ``req_out`` and ``fill_in`` and 25 at ``rst_n``, and takes 25 more at the configuration inputs. Laying out the top against the budgets themselves, for example with the partition pins' crossings bounded by ``set_max_delay`` in the top's layout constraints, would hold the shares and was not tried.
 
 Worst setup path and what is open
 ---------------------------------

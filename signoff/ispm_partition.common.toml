@@ -43,14 +43,14 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "rsp_in_*"
-input_ns = [0.0, 0.325]
+input_ns = [0.0, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # request crossbar
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -64,14 +64,14 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fill_credit_return"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.475]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # configuration and reset
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.575]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
