@@ -58,16 +58,22 @@ function-eco: eco-source
 
 # The top is synthesized against the partition's views, which come from the
 # routed partition, so CI takes the partition to GDS and the top to placement.
-# Every step runs, and one that needs a failed step fails with it.
-CI_STEPS = function-partition function-top function-eco partition-place partition-equiv partition-early \
+# Every step runs, and one that needs a failed step fails with it. The ECO's
+# function checks run beside the others, their output kept apart.
+CI_STEPS = function-partition function-top partition-place partition-equiv partition-early \
   partition-abstract top-early check-floorplan check-floorplan-bad reset-check reset-check-bad
 
 ci:
+	mkdir -p build
 	passed=0; failed=0; \
+	$(MAKE) function-eco > build/function_eco.log 2>&1 & eco=$$!; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) $$step; then passed=$$((passed + 1)); \
 	  else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \
+	if wait $$eco; then passed=$$((passed + 1)); \
+	else echo "FAILED: function-eco"; failed=$$((failed + 1)); fi; \
+	cat build/function_eco.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
