@@ -52,23 +52,23 @@ set outside [at_mean_arrival clk]
 # budget table gives the measured shares beside these figures.
 set share_max_fetch_in 550
 set share_min_fetch_in -25
-set share_max_fetch_out 450
+set share_max_fetch_out 650
 set share_min_fetch_out -25
-set share_max_rsp_out 775
+set share_max_rsp_out 875
 set share_min_rsp_out 0
 set share_max_rsp_in 350
 set share_min_rsp_in 0
-set share_max_req_out 750
-set share_min_req_out -25
+set share_max_req_out 800
+set share_min_req_out 0
 set share_max_req_in 800
 set share_min_req_in 0
-set share_max_fill_in 525
+set share_max_fill_in 575
 set share_min_fill_in 0
-set share_max_credit 475
-set share_min_credit -25
-set share_max_cfg 575
+set share_max_credit 625
+set share_min_credit 0
+set share_max_cfg 550
 set share_min_cfg 0
-set share_max_rst 275
+set share_max_rst 300
 set share_min_rst 0
 
 # fetch port

@@ -64,6 +64,19 @@ set_output_delay {*}$outside -min 0 [get_ports fill_tready]
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
+# The partition's budget promises that req_out holds only to the partition's
+# mean edge, and the request stations clock 12 to 19 ps (FF) after that edge.
+# Once the tree is built, layout gives the stations 25 ps more hold
+# uncertainty, so that the request crossbar keeps to the budget and not only
+# to the partition's timing view.
+if {$mode eq "none" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set stations {}
+  foreach pin [get_fanout -from [get_pins u_partition*/req_out_*] -endpoints_only] {
+    lappend stations [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  }
+  set_clock_uncertainty -hold 35 [lsort -unique $stations]
+}
+
 # Scan ports carry nothing in functional mode, where they keep a delay only so
 # that no path is left unconstrained. Each side takes a fifth of the period.
 set scan_budget [expr {$period / 5}]

@@ -388,7 +388,7 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, and over the three layouts of runs R15 and R16.
+Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, on the layout of run R15.
 
 .. list-table::
    :header-rows: 1
@@ -418,81 +418,83 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - ``fetch_redirect_*``, ``fetch_bundle_ready``
      - 550 / -25
      -
-     - 512.5 / -9.9
+     - 511.8 / -1.8
      -
      - derived
    * - partition
      - ``fetch_bundle_*`` outputs
      -
-     - 450 / -25
+     - 650 / -25
      -
-     - 422.8 / -5.7
+     - 422.3 / -2.9
      - derived
    * - partition
      - ``rsp_out_*``
      -
-     - 775 / 0
+     - 875 / 0
      -
-     - 748.3 / 26.0
+     - 747.5 / 26.0
      - derived
    * - partition
      - ``req_out_*``
      -
-     - 750 / -25
+     - 800 / 0
      -
-     - 715.6 / 7.5
+     - 641.6 / 12.0
      - derived
    * - partition
      - ``fill_credit_return``
      -
-     - 475 / -25
+     - 625 / 0
      -
-     - 425.4 / 1.6
+     - 366.2 / 7.3
      - derived
    * - partition
      - ``rsp_in_*``
      - 350 / 0
      -
-     - 309.0 / 17.7
+     - 294.6 / 26.1
      -
      - derived
    * - partition
      - ``req_in_*``
      - 800 / 0
      -
-     - 763.8 / 21.2
+     - 664.4 / 25.1
      -
      - derived
    * - partition
      - ``fill_in_*``
-     - 525 / 0
+     - 575 / 0
      -
-     - 478.5 / 27.2
+     - 478.5 / 35.5
      -
      - derived
    * - partition
      - ``cfg_*``
-     - 575 / 0
+     - 550 / 0
      -
-     - 528.9 / 39.7
+     - 462.8 / 40.6
      -
      - derived
    * - partition
      - ``rst_n``
-     - 275 / 0
+     - 300 / 0
      -
-     - 241.7 / 39.9
+     - 241.7 / 46.4
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. The budgets above take the rule over the three layouts of the top that the flow without hold padding gave (runs R15 and R16), because the top's share of a crossing moved by up to 100 ps from one layout to the next (``req_in`` 664.4, 709.7 and 763.8 ps). The top is laid out against the partition's timing view, not against these budgets, so a share is held only by the check after each layout. The closest late shares are the configuration inputs' 528.9 ps against 575 and the request inputs' 763.8 ps against 800, and the closest early share is the credit output's 1.6 ps against -25.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the layout of run R15 every share lies within its budget. The closest late share is the fetch inputs' 511.8 ps against 550, and the closest early shares are the fetch outputs' -2.9 ps against -25 and the credit output's 7.3 ps against 0.
 
-The measured shares above come from the routed tops of runs R15 and R16, whose flow repairs hold only where it is missed. The budgets were first derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of its hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. The budgets of R07 and R13 (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) held that padding. With it gone, every class is derived again by the rule above. The fetch outputs, the return and request outputs, the fill and reset inputs and the credit take tighter figures than before, and the configuration inputs 25 ps more. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of those hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. Without the padding, R15's shares lie 25 to 260 ps under the budgets, and the rule would give tighter figures (fetch outputs 450 ps, ``rsp_out`` 775, ``req_out`` 675, ``req_in`` 700, ``rsp_in`` 325, ``fill_in`` 525, credit 400, configuration 500, ``rst_n`` 275).
+
+They were tried and are not kept. A change of the budgets changes the partition's netlist and views, and with them the top's layout, and in four layouts under tighter budgets (run R16) the top's share of a crossing moved by up to 120 ps from one layout to the next (fetch outputs 418.5 to 545.0 ps, ``req_in`` 661.2 to 763.8 ps, fetch inputs' early share -1.8 to -31.8 ps). Three of the four failed ``make budgets``. The top is laid out against the partition's timing view and not against the budgets, so a share floats with the partition's own slack, and a budget taken from one layout holds only for that layout. The budgets therefore stay at the figures above, which hold on every layout seen since R07, until the top is laid out against the budgets themselves. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~
 
-The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 450 ps in place of the planned 450 and 375).
+The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 650 ps in place of the planned 450 and 375).
 
 Return crossbar
 ~~~~~~~~~~~~~~~

@@ -1,9 +1,9 @@
-R15: the top's hold buffers at their cause
-==========================================
+R15 and R16: the top's hold buffers at their cause
+==================================================
 
 R13's top carried 3,151 hold buffers, 411 inserted after the clock tree and 2,740 at global routing, 16% of its 19,745 placed cells. Its worst setup path ran from ``fill_tuser`` through five of them to the fill decoder's fence register (+63.0 ps), and the partition's fetch output budget of 650 ps had been widened to hold six of them on one fetch output.
 
-R15 is a series of top layouts in a working build (variants V1 to V10), each from the partition views of R13 and judged by sign-off's ``--only slack`` with the top's own configuration pointed at it, by ``make flat-timing`` and by ``make budgets``. The final variant is commit 6c69c9b's top flow; a clean rerun gave the same netlist byte for byte.
+R15 is a series of top layouts in a working build (variants V1 to V10), each from the partition views of R13 and judged by sign-off's ``--only slack`` with the top's own configuration pointed at it, by ``make flat-timing`` and by ``make budgets``. The final variant is the top flow of commit 14bd290; a clean rerun gave the same netlist byte for byte.
 
 Cause
 -----
@@ -115,20 +115,46 @@ R13's buffers by cause, after the tree and at global route:
 
 The remaining groups. The fill port's inputs need about 45 to 55 ps a bit, since a ``-min`` of 0 counted from the mean meets 5% OCV on both clock paths; the top's own sign-off needs about 340 of the 704, and the rest cover the flat offset. About 150 of the scan-input buffers sit at the request stations, whose extra hold uncertainty applies to their scan hops too; the top alone needs about 66. The request stations' 122 keep the ``req_out`` budget's ``-min`` of 0. The 77 at the fetch outputs come only from the flow timer's output pessimism, which sign-off does not share and which this fix leaves in place. ``scan_en`` is free in layout, so its fan-out to the scan enables gets hold repair that sign-off, which holds it constant in both modes, does not time.
 
-The partition's budgets were derived again from this top (``make budgets``): fetch outputs 450 ps (was 650), ``rsp_out`` 775 (875), ``req_out`` 675 (800), ``req_in`` 700 (800), ``rsp_in`` 325 (350), ``fill_in`` 525 (575), credit 400 (625), configuration 500 (550), ``rst_n`` 275 (300), fetch inputs unchanged at 550 (commit 6c69c9b). Two clean layouts under them followed (R16, clean clones of 6c69c9b and of the next commit). Both passed sign-off's slack group, but the top's shares moved by up to 100 ps between the three layouts, and each of the two failed ``make budgets`` (``req_out`` 715.6 against 675, ``req_in`` 709.7 against 700; then ``req_in`` 763.8 against 750, credit 425.4 against 400 and configuration 528.9 against 500):
+R16: tighter partition budgets, tried and taken back
+----------------------------------------------------
 
-.. code-block:: text
+The partition's budgets were derived again from R15's top (``make budgets``), and the rule gave tighter figures everywhere but the fetch inputs: fetch outputs 450 ps (was 650), ``rsp_out`` 775 (875), ``req_out`` 675 (800), ``req_in`` 700 (800), ``rsp_in`` 325 (350), ``fill_in`` 525 (575), credit 400 (625), configuration 500 (550), ``rst_n`` 275 (300). They were committed (6c69c9b), and R16 laid out both levels five times on a clean clone, widening after each failure (ffbc4dc, then b00d260 and a working-tree step):
 
-   class         late    max  gives   early    min  gives  worst late at                                verdict
-   req_in       763.8    750    800    27.3      0      0  u_partition0/req_in_index[68]                fail: late share over the budget
-   credit       425.4    400    475     1.6      0    -25  u_partition3/fill_credit_return              fail: late share over the budget
-   cfg          528.9    500    575    44.7      0      0  u_partition3/cfg_bank_base[0]                fail: late share over the budget
+.. list-table::
+   :header-rows: 1
 
-The top is laid out against the partition's timing view and not against the budgets, so its share of a crossing floats with the partition's own slack. The budgets now take the rule over all three layouts: fetch outputs 450, ``rsp_out`` 775, ``req_out`` 750 with ``-min`` -25, ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 525, credit 475 with ``-min`` -25, configuration 575, ``rst_n`` 275, fetch inputs 550. Against R13 that gives 200 ps back to the partition at the fetch outputs, 150 at the credit, 100 at ``rsp_out``, 50 at ``req_out`` and ``fill_in`` and 25 at ``rst_n``, and takes 25 more at the configuration inputs. Laying out the top against the budgets themselves, for example with the partition pins' crossings bounded by ``set_max_delay`` in the top's layout constraints, would hold the shares and was not tried.
+   * - layout
+     - budgets
+     - top hold buffers (tree / global route)
+     - ``make budgets``
+   * - R16a
+     - 6c69c9b
+     - 734 / 132
+     - fail: ``req_out`` 715.6 against 675, ``req_in`` 709.7 against 700
+   * - R16b
+     - ``req_out`` and ``req_in`` 750
+     - 1,033 / 367
+     - fail: ``req_in`` 763.8 against 750, credit 425.4 against 400, configuration 528.9 against 500
+   * - R16c
+     - rule over three layouts (ffbc4dc)
+     - 999 / 4,246
+     - not run: the fetch outputs missed hold by 44 ps at global route
+   * - R16d
+     - as R16c, stations' extra hold margin taken out (b00d260)
+     - 747 / 1,804
+     - fail: fetch outputs 545.0 against 450, fetch inputs' early share -31.8 against -25
+   * - R16e
+     - fetch outputs 575, fetch inputs' ``-min`` -50, ``rst_n`` 300
+     - 834 / 2,391
+     - pass
+
+R16c showed a fault of R15's constraints. The request stations' extra hold uncertainty reaches every port's hold check whenever the budgets' reference register is a station, and in R16c it was: the fetch outputs then needed 412.7 ps where 383.7 would have served, and the repair added 4,246 buffers. R15's own layout picks another register, so it is not affected, but any change of the partition's views can make it so. The constraints keep that margin, and the fault is listed as open.
+
+A change of the budgets changes the partition's netlist and views, and with them the top's layout. The top is laid out against the partition's timing view and not against the budgets, so its share of a crossing floats with the partition's slack, and moved by up to 120 ps between layouts (fetch outputs 418.5 to 545.0 ps, ``req_in`` 661.2 to 763.8 ps). Its hold buffers moved from 866 to 5,245 with it, most of them on scan hops and port paths at global route. A budget taken from one layout held only for that layout. The budgets therefore went back to R13's figures, under which the partition is built exactly as in R13 and the top exactly as in R15, and the tighter figures stay open until the top is laid out against the budgets themselves, for example with each crossing bounded by ``set_max_delay`` and ``set_min_delay`` in the top's layout constraints, which was not tried.
 
 Worst setup path and what is open
 ---------------------------------
 
 The top's worst setup path is now ``fill_tdata[3]`` to ``u_fill_decoder.fence``, +79.4 ps at SS in sign-off. In layout it runs through three hold buffers on the port net ahead of the input buffer, which the header decode shares, and two more inside the decode. The next step would move the fill port's hold delay onto the capture branches alone, with an input buffer of its own for the ``buffer_data`` capture, or clock the fill decoder's port registers a few ps earlier (they sit about 6 ps after the mean at FF).
 
-Open: the flow's output hold pessimism (77 buffers); the partition's own flow repairs with the same two-corner set-up and probably the same stale reference register, which was not checked; only sign-off's slack group ran on these variants, and the full sign-off of this top is that of the clean run (see the table in ``README.rst``).
+Open: the tighter partition budgets (R16); the stations' hold margin reaching the port checks when a station is the budgets' reference register; the flow's output hold pessimism (77 buffers); the partition's own flow repairs with the same two-corner set-up and probably the same stale reference register, which was not checked; only sign-off's slack group ran on these variants, and the full sign-off of this top is that of the clean run (see the table in ``README.rst``).

@@ -30,14 +30,14 @@ reason = "bits 3 to 0 of a redirect target are ignored (the interface specificat
 [[timing.port]]
 name = "fetch_*"
 input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # return crossbar
 [[timing.port]]
 name = "rsp_out_*"
-output_ns = [0.0, 0.775]
+output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -51,33 +51,33 @@ load_ff = 4.0
 [[timing.port]]
 name = "req_*"
 input_ns = [0.0, 0.800]
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # fill and credit
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [0.0, 0.525]
+input_ns = [0.0, 0.575]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "fill_credit_return"
-output_ns = [0.0, 0.475]
+output_ns = [0.0, 0.625]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # configuration and reset
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.275]
+input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
