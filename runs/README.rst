@@ -216,6 +216,56 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R15
+     - working build, top flow of 14bd290 with R13's partition
+     - top
+     - GDS, sign-off slack group alone; 1,325 hold buffers (R13: 3,151)
+     - +79.4 ps
+     - 0
+     - +10.6 ps
+     -
+     -
+     - 2,320 um2
+   * - R15
+     - working build, as above
+     - both, flat
+     - ``make flat-timing``, ``make budgets``
+     - +91.0 ps
+     - 0
+     - +8.0 ps
+     -
+     -
+     -
+   * - R16
+     - clean clones of 6c69c9b to b00d260, five layouts under tighter partition budgets
+     - both
+     - GDS, ``make budgets``: 1 of 5 layouts passed; top hold buffers 866 to 5,245
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R17
+     - working build, ECO stage of 66ee3dd on R13's partition
+     - partition (ECO)
+     - GDS, sign-off groups frozen, equiv, rtl, placement, routing, slack, clocks, electrical, drc, lvs
+     - +107.2 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / 0
+     - 2,433 um2
+   * - R17
+     - working build, as above
+     - both, flat (ECO)
+     - ``make flat-timing`` on the ECO partition
+     - +77.9 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -226,5 +276,7 @@ Records of the runs that decided something:
 - R06 ``r06-flat-timing-and-measurements.rst``
 - R07 to R10 ``r07-clean-signoff.rst``
 - R11 to R14 ``r11-derived-budgets.rst``
+- R15 and R16 ``r15-top-hold-buffers.rst``
+- R17 ``r17-eco.rst``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

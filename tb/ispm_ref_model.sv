@@ -42,6 +42,8 @@ module ispm_ref_model (
   localparam int WINDOW_BUNDLES = 9;
   localparam int CONFIG_SLOTS = 4;
   localparam int QUIET_CYCLES = 32;
+  localparam int REPLAY_DELAY = 6;
+  localparam int ISSUE_SLOTS = 8;
   localparam logic [31:0] NEVER = 32'hffff_ffff;
 
   typedef enum logic [1:0] {MODE_IDLE, MODE_FIRST, MODE_ACTIVE} mode_t;
@@ -88,8 +90,6 @@ module ispm_ref_model (
 
   // configuration in force and in flight
   logic [15:0]  bank_base;
-  logic         arb_fixed;
-  logic [2:0]   arb_first;
   logic [7:0]   lb_enable;
   logic         config_valid [CONFIG_SLOTS];
   logic [31:0]  config_cycle [CONFIG_SLOTS];
@@ -98,6 +98,34 @@ module ispm_ref_model (
   // fill decoder
   fill_state_t  fill_state;
   logic [11:0]  fill_address;
+
+  // requests of each prefetcher, by issue cycle
+  logic         issued [8][ISSUE_SLOTS];
+  logic [11:0]  issued_index [8][ISSUE_SLOTS];
+  logic         issued_live [8][ISSUE_SLOTS];
+  logic         issued_granted [8][ISSUE_SLOTS];
+
+  // stream of each prefetcher
+  logic         restart [8];
+  logic         restart_next [8];
+  logic         restart_bank [8];
+  logic [11:0]  restart_index [8];
+  logic [15:0]  stream_base [8];
+  logic         streaming [8];
+  logic         issue_stopped [8];
+  int           next_issue [8];
+  int           next_load [8];
+  int           outstanding [8];
+  logic [7:0]   arrived [8];
+  logic         load_due [8];
+
+  // bank arbiters
+  int           list_core [8][8];
+  int           list_length [8];
+  logic [31:0]  replay_cycle [8][8];
+  int           granted_last [8];
+  logic         bank_fixed;
+  logic [2:0]   bank_first;
 
   logic trace = 1'b0;
   int quiet = 0;
@@ -169,8 +197,6 @@ module ispm_ref_model (
       body_position[k] = 0;
     end
     bank_base = 16'h0000;
-    arb_fixed = 1'b0;
-    arb_first = 3'd0;
     lb_enable = 8'hff;
     for (int s = 0; s < CONFIG_SLOTS; s++) begin
       config_valid[s] = 1'b0;
@@ -179,6 +205,33 @@ module ispm_ref_model (
     end
     fill_state = FILL_WAIT;
     fill_address = 0;
+
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < ISSUE_SLOTS; s++) begin
+        issued[k][s] = 1'b0;
+        issued_index[k][s] = 0;
+        issued_live[k][s] = 1'b0;
+        issued_granted[k][s] = 1'b0;
+      end
+      restart[k] = 1'b0;
+      restart_next[k] = 1'b0;
+      restart_bank[k] = 1'b0;
+      restart_index[k] = 0;
+      stream_base[k] = 0;
+      streaming[k] = 1'b0;
+      issue_stopped[k] = 1'b0;
+      next_issue[k] = 0;
+      next_load[k] = 0;
+      outstanding[k] = 0;
+      arrived[k] = '0;
+      load_due[k] = 1'b0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      list_length[b] = 0;
+      granted_last[b] = 0;
+    end
+    bank_fixed = 1'b0;
+    bank_first = 3'd0;
 
     // a write still buffered when reset acts may be lost, and its bundle
     // accepts the old and the new value until it is written again
@@ -318,6 +371,16 @@ module ispm_ref_model (
     check_bundle(k);
   endtask
 
+  // a bank bundle is presented exactly one cycle after the predicted load
+  task automatic check_timing(input int k, input logic presented);
+    if (source[k] != FROM_BANK)
+      return;
+    if (presented && !load_due[k] && !(legacy_left[k] >= 0 && bundle_error[k] === 1'b1))
+      fail(k, $sformatf("bank bundle %h presented, not predicted in this cycle", expect_pc[k]));
+    else if (!presented && load_due[k])
+      fail(k, $sformatf("bank bundle %h predicted in this cycle, not presented", expect_pc[k]));
+  endtask
+
   task automatic port_cycle(input int k);
     logic valid;
     logic transfer;
@@ -346,6 +409,7 @@ module ispm_ref_model (
           else
             first_presented(k);
         end else if (valid) begin
+          check_timing(k, 1'b1);
           if (cycle - redirect_cycle[k] < BANK_LATENCY)
             fail(k, $sformatf("bank bundle %h in cycle %0d of its redirect", bundle_pc[k],
                               cycle - redirect_cycle[k]));
@@ -353,13 +417,16 @@ module ispm_ref_model (
             fail(k, $sformatf("conflict-free redirect to %h took %0d cycles", expect_pc[k],
                               cycle - redirect_cycle[k]));
           first_presented(k);
-        end else if (cycle - redirect_cycle[k] == BANK_LATENCY + WAIT_BOUND + 1) begin
-          fail(k, $sformatf("no bundle %0d cycles after the redirect to %h", BANK_LATENCY + WAIT_BOUND,
-                            expect_pc[k]));
+        end else begin
+          check_timing(k, 1'b0);
+          if (cycle - redirect_cycle[k] == BANK_LATENCY + WAIT_BOUND + 1)
+            fail(k, $sformatf("no bundle %0d cycles after the redirect to %h", BANK_LATENCY + WAIT_BOUND,
+                              expect_pc[k]));
         end
       end
 
       default: begin
+        check_timing(k, valid && !held[k]);
         if (held[k]) begin
           if (!valid || bundle_pc[k] !== held_pc[k] || bundle_data[k] !== held_data[k]
               || bundle_error[k] !== held_error[k])
@@ -457,6 +524,144 @@ module ispm_ref_model (
     convert_deadline[k] = convert_earliest[k] + (strict ? 0 : WAIT_BOUND);
   endtask
 
+  // bank arbitration
+
+  function automatic int arbitrate(input int b, input logic [7:0] request);
+    int winner;
+    int kept;
+    int kept_core [8];
+    logic [7:0] on_list;
+
+    winner = -1;
+    on_list = '0;
+    for (int position = 0; position < list_length[b]; position++) begin
+      on_list[list_core[b][position]] = 1'b1;
+      if (winner < 0 && request[list_core[b][position]])
+        winner = list_core[b][position];
+    end
+    if (winner < 0 && request != '0) begin
+      if (bank_fixed) begin
+        for (int step = 7; step >= 0; step--)
+          if (request[(int'(bank_first) + step) % 8])
+            winner = (int'(bank_first) + step) % 8;
+      end else begin
+        for (int step = 8; step >= 1; step--)
+          if (request[(granted_last[b] + step) % 8])
+            winner = (granted_last[b] + step) % 8;
+      end
+    end
+
+    // denied list
+    kept = 0;
+    for (int position = 0; position < list_length[b]; position++) begin
+      int core;
+      core = list_core[b][position];
+      if (core != winner && (request[core] || replay_cycle[b][core] != cycle)) begin
+        if (request[core])
+          replay_cycle[b][core] = cycle + REPLAY_DELAY;
+        kept_core[kept] = core;
+        kept = kept + 1;
+      end
+    end
+    for (int core = 0; core < 8; core++) begin
+      if (request[core] && core != winner && !on_list[core]) begin
+        replay_cycle[b][core] = cycle + REPLAY_DELAY;
+        kept_core[kept] = core;
+        kept = kept + 1;
+      end
+    end
+    list_length[b] = kept;
+    for (int position = 0; position < kept; position++)
+      list_core[b][position] = kept_core[position];
+
+    if (winner >= 0)
+      granted_last[b] = winner;
+    return winner;
+  endfunction
+
+  // requests reach their bank three cycles after they are issued and the
+  // response the core six cycles after; a denied request is issued again in
+  // that cycle, ahead of a new one
+  task automatic timing_step();
+    int now;
+    int at_bank;
+    int answered;
+    int winner;
+    logic [7:0] request [8];
+    logic issue;
+    logic denial;
+    logic load;
+    logic [11:0] index;
+
+    now = int'(cycle % ISSUE_SLOTS);
+    at_bank = int'((cycle - 3) % ISSUE_SLOTS);
+    answered = int'((cycle - 6) % ISSUE_SLOTS);
+
+    for (int b = 0; b < 8; b++)
+      request[b] = '0;
+    for (int k = 0; k < 8; k++)
+      if (issued[k][at_bank])
+        request[issued_index[k][at_bank][2:0]][k] = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      winner = arbitrate(b, request[b]);
+      for (int k = 0; k < 8; k++)
+        if (request[b][k])
+          issued_granted[k][at_bank] = (k == winner);
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      issue = 1'b0;
+      denial = 1'b0;
+      index = 0;
+      if (restart[k]) begin
+        for (int s = 0; s < ISSUE_SLOTS; s++)
+          issued_live[k][s] = 1'b0;
+        streaming[k] = restart_bank[k];
+        issue_stopped[k] = 1'b0;
+        arrived[k] = '0;
+        outstanding[k] = 0;
+        if (restart_bank[k]) begin
+          issue = 1'b1;
+          index = restart_index[k];
+          next_issue[k] = int'(restart_index[k]) + 1;
+          next_load[k] = int'(restart_index[k]);
+          outstanding[k] = 1;
+        end
+      end else if (streaming[k]) begin
+        if (issued[k][answered] && issued_live[k][answered]) begin
+          if (issued_granted[k][answered]) begin
+            arrived[k][issued_index[k][answered][2:0]] = 1'b1;
+          end else begin
+            denial = 1'b1;
+            issue = 1'b1;
+            index = issued_index[k][answered];
+          end
+        end
+        if (!denial && !issue_stopped[k] && next_issue[k] < 4096 && outstanding[k] < 8) begin
+          issue = 1'b1;
+          index = 12'(next_issue[k]);
+          next_issue[k] = next_issue[k] + 1;
+          outstanding[k] = outstanding[k] + 1;
+        end
+      end
+
+      // output register, loaded when free and the next bundle has arrived
+      load = !restart[k] && streaming[k] && arrived[k][next_load[k] % 8]
+             && (bundle_valid[k] !== 1'b1 || bundle_ready[k]);
+      if (load) begin
+        arrived[k][next_load[k] % 8] = 1'b0;
+        next_load[k] = next_load[k] + 1;
+        outstanding[k] = outstanding[k] - 1;
+      end
+      load_due[k] = load;
+
+      issued[k][now] = issue;
+      issued_index[k][now] = index;
+      issued_live[k][now] = 1'b1;
+      issued_granted[k][now] = 1'b0;
+    end
+  endtask
+
   // fill port
 
   task automatic fill_cycle();
@@ -518,8 +723,6 @@ module ispm_ref_model (
             if (mode[k] != MODE_IDLE && source[k] == FROM_BANK)
               legacy_left[k] = WINDOW_BUNDLES;
         bank_base = config_value[s][15:0];
-        arb_fixed = config_value[s][16];
-        arb_first = config_value[s][19:17];
         lb_enable = config_value[s][31:24];
         for (int k = 0; k < 8; k++) begin
           record_count[k] = 0;
@@ -528,9 +731,21 @@ module ispm_ref_model (
       end
       if (config_valid[s] && cycle == config_cycle[s] + 4) begin
         config_valid[s] = 1'b0;
+        bank_fixed = config_value[s][16];
+        bank_first = config_value[s][19:17];
+        for (int k = 0; k < 8; k++)
+          if (streaming[k] && stream_base[k] != bank_base)
+            issue_stopped[k] = 1'b1;
         for (int k = 0; k < 8; k++) begin
           if (mode[k] == MODE_ACTIVE && source[k] == FROM_LOOP && !redirect_valid[k]) begin
             convert_cycle[k] = cycle;
+            restart_next[k] = 1'b1;
+            if (held[k])
+              restart_index[k] = body_pc[k][(body_position[k] + 1) % body_length[k]][15:4];
+            else
+              restart_index[k] = expect_pc[k][15:4];
+            restart_bank[k] = (expect_pc[k][31:16] == bank_base);
+            stream_base[k] = bank_base;
             if (held[k])
               serve_last[k] = 1'b1;
             else
@@ -565,6 +780,11 @@ module ispm_ref_model (
     int head;
     target = {redirect_target[k][31:4], 4'h0};
     redirect_count = redirect_count + 1;
+    restart_next[k] = 1'b1;
+    restart_bank[k] = 1'b0;
+    restart_index[k] = target[15:4];
+    stream_base[k] = target[31:16];
+    load_due[k] = 1'b0;
     mode[k] = MODE_FIRST;
     redirect_cycle[k] = cycle;
     held[k] = 1'b0;
@@ -583,6 +803,7 @@ module ispm_ref_model (
     head = lb_enable[k] ? loop_head(k, target) : -1;
     if (head < 0) begin
       source[k] = FROM_BANK;
+      restart_bank[k] = 1'b1;
       return;
     end
     source[k] = FROM_LOOP;
@@ -627,10 +848,15 @@ module ispm_ref_model (
         port_cycle(k);
       fill_cycle();
       config_cycle_step();
+      timing_step();
       for (int k = 0; k < 8; k++)
         if (redirect_valid[k])
           redirect_step(k);
       quiet_step();
+      for (int k = 0; k < 8; k++) begin
+        restart[k] = restart_next[k];
+        restart_next[k] = 1'b0;
+      end
     end
     was_in_reset = reset_now;
 

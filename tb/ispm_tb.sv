@@ -677,6 +677,24 @@ module ispm_tb;
     ticks(10);
   endtask
 
+  // two listed cores request in one cycle, and only the older is granted. A
+  // redirect to the last bundle of the window sends one request, to bank 7.
+  task automatic listed_pair(input int older, input int younger, input int winner);
+    logic [31:0] last_bundle;
+    last_bundle = {bench_base[15:0], 16'hfff0};
+    redirect(older, last_bundle);
+    redirect(winner, last_bundle);
+    ticks(2);
+    redirect(winner, last_bundle);
+    redirect(younger, last_bundle);
+    ticks(4);
+    redirect(younger, last_bundle);
+    ticks(24);
+    if (last_latency[older] != 14 || last_latency[younger] != 14)
+      bench_fail($sformatf("listed cores %0d and %0d behind core %0d took %0d and %0d cycles, expected 14 each",
+                           older, younger, winner, last_latency[older], last_latency[younger]));
+  endtask
+
   task automatic run_conflict();
     int pattern [7][8] = '{
       '{0, 2, 65, 131, 193, 258, -1, -1},
@@ -728,6 +746,22 @@ module ispm_tb;
 
     for (int bank = 0; bank < 8; bank++)
       replay_missed(bank);
+
+    // every ordered pair of listed cores
+    send_code(4095, 1, 2);
+    for (int winner = 0; winner < 3; winner++) begin
+      configure(16'h0000, 1'b1, 3'(winner), 8'h00);
+      for (int older = 0; older < 8; older++) begin
+        for (int younger = 0; younger < 8; younger++) begin
+          int spare;
+          spare = 0;
+          while (spare == older || spare == younger)
+            spare = spare + 1;
+          if (older != younger && spare == winner)
+            listed_pair(older, younger, winner);
+        end
+      end
+    end
   endtask
 
   task automatic run_fill();
@@ -1327,7 +1361,7 @@ module ispm_tb;
       "workload": begin watchdog_cycles = 4000; run_workload(); end
       "loop": begin watchdog_cycles = 2000; run_loop(); end
       "latency": begin watchdog_cycles = 3000; run_latency(); end
-      "conflict": begin watchdog_cycles = 16000; run_conflict(); end
+      "conflict": begin watchdog_cycles = 20000; run_conflict(); end
       "fill": begin watchdog_cycles = 10000; run_fill(); end
       "reset": begin watchdog_cycles = 4000; run_reset(); end
       "range": begin watchdog_cycles = 3000; run_range(); end
