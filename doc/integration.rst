@@ -3,7 +3,7 @@ ISPM integration notes
 
 ISPM (``ispm_top``) is delivered as a hard block for the instruction side of one eight-core DSP cluster. It connects to the eight cores' fetch units, to the cluster's DMA engine through an AXI4-Stream fill port, to the cluster clock and reset, and to the scan controller. It has no register port. Bank base, arbitration mode and loop-buffer enables are set by configuration packets on the fill port. The signals are listed in the interface specification, section Ports of ispm_top, and the block is placed as delivered, with no change to its layout, netlist or constraints.
 
-Each figure below names the run that produced it. R13 is the signed-off build of both levels. "This hand-off build" is ``make handoff`` run on the R13 databases, which wrote the block's own views and compared them with R13's sign-off.
+Each figure below names the run that produced it. R13 is the signed-off build of both levels before the ECO. "This hand-off build" is ``make handoff`` run on the R13 databases, which wrote the block's own views and compared them with R13's sign-off. The release is built from the ECO database (section ECO: forced fill grant), whose figures are given in its run record.
 
 Ports and budgets
 -----------------
@@ -152,6 +152,35 @@ The packet formats, ready and the fence are given in the interface specification
 Every configuration packet clears every loop buffer, even when its values are unchanged, and each loop buffer records nothing more until the next redirect at its port. A packet sent only to change the arbitration mode therefore also ends all loops being served, and those cores continue from the banks. Without the closing configuration packet, a fetch of a bundle whose write is still waiting for its bank returns the old code.
 
 A configuration header with ``fill_tlast`` high is dropped. After reset the bank base is 0, arbitration is rotating from core 0 and all eight loop buffers are enabled.
+
+ECO: forced fill grant
+----------------------
+
+The delivered block is the ECO database: the signed-off partition with a forced fill grant added by an ECO, in all eight places, under the signed-off top. A fill write now waits at most 16 cycles at its bank, even while every core streams from that bank, where before a streaming core could hold it, and with it the fence, indefinitely. The rules and their derivation are in the interface specification, section Forced fill grant (ECO). For the cluster they give these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - before the ECO
+     - after the ECO
+   * - a code beat from its transfer at the fill port to its bank write
+     - none while a core streams from the bank
+     - 47 cycles
+   * - the settings beat of a configuration packet after its header
+     - none while a core streams from a bank with a waiting write
+     - 53 cycles
+   * - two consecutive bundles at a fetch port, ``bundle_ready`` high
+     - 49 cycles
+     - 97 cycles
+   * - first bundle after a redirect, under bank conflicts
+     - 56 cycles
+     - 104 cycles
+   * - first bundle after a redirect through a bank, with no other request and no forced cycle at the bank
+     - 8 cycles
+     - 8 cycles
+
+The pins, the outline, the abstract and the supply connections are those of the signed-off block, and the LEF views are the same files. The timing models and the GDS are written again from the ECO database. ``r17-eco.rst`` of the hand-off records what the ECO changed and what it was checked by.
 
 Scan
 ----
