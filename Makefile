@@ -89,11 +89,12 @@ signoff-partition:
 signoff-top:
 	signoff run signoff/ispm_top.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_top
 
+# the ECO database is what is released, so its runs apply the release bars
 signoff-partition-eco:
-	signoff run signoff/ispm_partition_eco.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_partition_eco
+	signoff run signoff/ispm_partition_eco.toml -j $(SIGNOFF_THREADS) --release --record --out $(SIGNOFF_OUT)/ispm_partition_eco
 
 signoff-top-eco:
-	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_top_eco
+	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --release --record --out $(SIGNOFF_OUT)/ispm_top_eco
 
 OWN_CHECKS = scan-shift scan-shift-bad reset-check reset-check-routed reset-check-bad \
   flat-timing flat-timing-bad budgets budgets-bad check-floorplan check-floorplan-bad

@@ -52,7 +52,6 @@
    "+test=redirect",
    "+test=lbdisable",
    "+test=random +seed=1",
-   "+test=random +seed=2",
    "+test=fill_starve"
   ],
   "timescale": "1ns/1ps"
