@@ -27,13 +27,14 @@ SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT = build/signoff
 
 .PHONY: help test ci function-partition function-top function-eco signoff signoff-partition signoff-top own-checks handoff
-.PHONY: signoff-partition-eco signoff-top-eco
+.PHONY: signoff-partition-eco signoff-top-eco release
 
 help:
 	@echo "make test       continuous integration (what .ci/run calls)"
 	@echo "make sim        every bench run in the simulator, two-state (sim-four-state: four-state)"
 	@echo "make model      protocol models, outside CI"
 	@echo "make signoff    every level from a clean checkout to GDS, the ECO on it, sign-off and the own checks of both"
+	@echo "make release    the release bars on the ECO database, after make signoff"
 	@echo "make handoff    the hand-off views under build/handoff"
 
 test: ci
@@ -89,12 +90,18 @@ signoff-partition:
 signoff-top:
 	signoff run signoff/ispm_top.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_top
 
-# the ECO database is what is released, so its runs apply the release bars
 signoff-partition-eco:
-	signoff run signoff/ispm_partition_eco.toml -j $(SIGNOFF_THREADS) --release --record --out $(SIGNOFF_OUT)/ispm_partition_eco
+	signoff run signoff/ispm_partition_eco.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_partition_eco
 
 signoff-top-eco:
-	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --release --record --out $(SIGNOFF_OUT)/ispm_top_eco
+	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/ispm_top_eco
+
+# The ECO database is what is released. A release run compares its figures
+# with those that the recording runs of make signoff wrote, so it follows
+# them, each level in a run of its own.
+release:
+	signoff run signoff/ispm_partition_eco.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/ispm_partition_eco
+	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/ispm_top_eco
 
 OWN_CHECKS = scan-shift scan-shift-bad reset-check reset-check-routed reset-check-bad \
   flat-timing flat-timing-bad budgets budgets-bad check-floorplan check-floorplan-bad

@@ -42,6 +42,14 @@ The ECO on the database
 Results
 -------
 
+The run ``fill_starve`` of the ECO's testbench streams all eight cores on distinct banks, so that every bank has a request in every cycle, while code packets write back to back into one bank and then into every bank, in both arbitration modes, with a reset in mid-wait and a mode change while writes wait. It measures each write's wait at the partition pins, from ``fill_in_valid`` to the credit pulse. On the patched RTL the worst wait was 16 cycles, and every bank took forced grants in both modes. The same run on the frozen RTL (the ECO's testbench with the frozen RTL, one run of the sign-off command's bench check) shows the starvation: the worst wait was 203 cycles, the reference model, which follows the ECO's rules, disagreed from cycle 1,090 on, and the run failed:
+
+.. code-block:: text
+
+   fill writes 1113, forced 56, worst wait 16 by the model and 203 at the fence
+   FIGURE worst_fill_wait_cycles 203
+   BENCH FAIL 16378 model and 37 bench mismatches
+
 .. list-table::
    :header-rows: 1
 
