@@ -266,6 +266,66 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R18
+     - clean clone of 4b90895 (frozen levels of ``make signoff`` and the ECO database, 2 h 44 min)
+     - partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 passed)
+     - +107.4 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / 0
+     - 2,424 um2
+   * - R18
+     - clean clone of 4b90895
+     - top
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed); 1,325 hold buffers
+     - +79.4 ps
+     - 0
+     - +10.6 ps
+     -
+     - 0 / 0
+     - 2,320 um2
+   * - R18
+     - clean clone of 4b90895
+     - both, flat
+     - own checks, all passed (measure: 0 misses)
+     - +91.0 ps
+     - 0
+     - +8.0 ps
+     -
+     -
+     -
+   * - R19
+     - clean clone of 399bd43 with the make targets of 433b18b, from R18's frozen databases
+     - partition (ECO)
+     - GDS, whole sign-off: SIGNOFF PASS (29 passed, ``[frozen]`` and fill-wait goal included)
+     - +107.2 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0 / 0
+     - 2,433 um2
+   * - R19
+     - as above
+     - both, flat (ECO)
+     - own checks on the ECO database, all passed
+     - +91.5 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
+   * - R20
+     - clean clone of 433b18b
+     - CI
+     - ``.ci/run`` with an empty HOME: 12 steps passed, 25 min 38 s, beside R18 and R19
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -277,6 +337,7 @@ Records of the runs that decided something:
 - R07 to R10 ``r07-clean-signoff.rst``
 - R11 to R14 ``r11-derived-budgets.rst``
 - R15 and R16 ``r15-top-hold-buffers.rst``
-- R17 ``r17-eco.rst``
+- R17 and R19 ``r17-eco.rst``
+- R18 ``r15-top-hold-buffers.rst`` (its layout is R15's) and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

@@ -1,66 +1,81 @@
 # ISPM
 
-ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in eight banks of two SRAM macros, one fetch port per core with a stream prefetcher (eight bundles ahead) and a 14-bundle loop buffer, the request and return crossbars between them, and a 128-bit AXI4-Stream fill port that loads code and configuration. It is built in ASAP7 at 850 MHz as one partition (`ispm_partition`: one bank, its arbiter and one core's prefetcher and loop buffer) placed eight times under a top (`ispm_top`: crossbars, fill decoder and distribution, reset pipeline).
+ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in eight banks of two SRAM macros, one fetch port per core with a stream prefetcher (eight bundles ahead) and a 14-bundle loop buffer, the request and return crossbars between them, and a 128-bit AXI4-Stream fill port that loads code and configuration. It is built in ASAP7 at 850 MHz as one partition (`ispm_partition`: one bank, its arbiter and one core's prefetcher and loop buffer) placed eight times under a top (`ispm_top`: crossbars, fill decoder and distribution, reset pipeline). After sign-off the bank arbiter took one change as an ECO: a fill write is forced into its bank after 16 cycles of waiting.
 
-![ispm_top, routed in R13, drawn by `make pictures`](doc/images/ispm_top.png)
+![ispm_top, routed in R18, drawn by `make pictures`](doc/images/ispm_top.png)
 
-The block is signed off: one clean `make signoff` run (R13, commit `9d13552`) gave SIGNOFF PASS at both levels, and every own check passed. The ECO of the requirements is not made yet; see Status below.
+The frozen database is signed off at both levels (R18: SIGNOFF PASS for the partition and the top, every own check passed). The ECO database is signed off at the partition (R19: SIGNOFF PASS, worst fill wait 16 cycles) and passes flat timing and every own check; its top-level sign-off run and the release runs were still running when this was written, so release 1.0 is not yet declared. See Status below.
 
 ## Targets and results
 
-Every figure comes from the run named beside it. Run records are in `runs/`; `R13` is `make signoff` on a clean clone of commit `9d13552` (RTL frozen at `7f79074`), which took 2 h 37 min and exited 0.
+Every figure comes from the run named beside it. Run records are in `runs/`. `R18` is the frozen database of both levels, built and signed off on a clean clone of commit `4b90895` (RTL frozen at `7f79074`). `R19` is the ECO on that database, built and signed off with the release bars on a clean clone of commit `399bd43`, which changes only the ECO's files; it starts from R18's frozen databases. `make signoff` runs both in one go; R18 and R19 ran them as two steps, to start the ECO's sign-off while the frozen top's was still running.
 
-| target | specification | result | run |
+| target | specification | frozen (R18) | ECO (R19) |
 |---|---|---|---|
-| bundles per cycle, eight cores on distinct banks | 8.0 | 8.0 | R13, bench `workload` |
-| bundles per cycle from loop buffers, lowest core | 1.0 | 1.0 | R13, bench `loop` |
-| redirect to first bundle through a bank | at most 9 cycles | 8 | R13, bench `latency` |
-| redirect to first bundle from a loop buffer | at most 3 cycles | 2 | R13, bench `latency` |
-| gap between bundles under bank conflicts | at most 49 cycles (specification's bound) | 43 | R13, bench `conflict` |
-| partition setup slack, SS, both modes | at least 0 | +107.4 ps | R13, partition sign-off |
-| partition hold slack, FF | at least 0 | +6.1 ps | R13, partition sign-off |
-| top setup / hold slack (partition by its timing view) | at least 0 | +63.0 ps / +8.9 ps | R13, top sign-off |
-| flat setup (SS) / hold (FF) across both levels, eight contexts | at least 0 | +77.6 ps / +8.0 ps | R13, `make flat-timing` |
-| top's share of each crossing within the partition's budgets | every class, SS and FF | 10 of 10 classes | R13, `make budgets` |
-| static IR drop, partition | at most 1% | 0.31% | R13, partition sign-off |
-| static IR drop, top | at most 2% | 1.02% | R13, top sign-off |
-| power, top with eight partitions (typical SRAM view, an estimate) | | 113.5 mW | R13, top sign-off |
-| SLVT share, partition / top | at most 25% | 0.0% (6 of 13,629) / 0.0% (0 of 19,745) | R13, `make measure` |
-| channels between partitions | at most 12 um | 9.98 to 10.03 um | R13, `make measure` |
-| partition utilization at the floorplan | 54% | 54.0% | R13, `make measure` |
-| partition cells (synthesized, scan flops, no tap or fill) | about 20,000 planned | 8,398 | R13, partition sign-off |
-| top cells without partitions | about 16,000 planned | 10,401 | R13, top sign-off |
-| scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | R13, `make scan-shift` |
-| no unknown control output after reset | none | pass (774 checks) | R13, `make reset-check` |
-| protocol models | no error within 5 minutes each | no error (151 s, 94 s) | R01, `make model` |
-| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (27 passed) | R13 |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | R13 |
-| CI on a clean clone with an empty HOME | passes, about 20 minutes | 11 of 11 steps, 20 min 49 s | R14 |
+| bundles per cycle, eight cores on distinct banks | 8.0 | 8.0 | 8.0 |
+| bundles per cycle from loop buffers, lowest core | 1.0 | 1.0 | 1.0 |
+| redirect to first bundle through a bank | at most 9 cycles | 8 | 8 |
+| redirect to first bundle from a loop buffer | at most 3 cycles | 2 | 2 |
+| worst fill wait, all eight cores streaming (`fill_starve`) | at most 16 cycles after the ECO | 203 (the run fails: starvation) | 16 |
+| gap between bundles under bank conflicts | 49 cycles frozen, 97 after the ECO (specification's bounds) | 43 | 43 |
+| partition setup slack, SS, both modes | at least 0 | +107.4 ps | +107.2 ps |
+| partition hold slack, FF | at least 0 | +6.1 ps | +6.1 ps |
+| top setup / hold slack (partition by its timing view) | at least 0 | +79.4 ps / +10.6 ps | +79.4 ps / +10.6 ps (R18's layout run of the ECO top, see Status) |
+| flat setup (SS) / hold (FF) across both levels, eight contexts, both modes | at least 0 | +91.0 ps / +8.0 ps | +91.5 ps / +6.3 ps |
+| top's share of each crossing within the partition's budgets | every class, SS and FF | 10 of 10 classes | 10 of 10 classes |
+| top hold buffers (after the tree / at global route) | what sign-off needs | 1,325 (1,056 / 269); R13 had 3,151 | unchanged |
+| static IR drop, partition | at most 1% | 0.31% | 0.31% |
+| static IR drop, top | at most 2% | 1.02% | not yet measured |
+| power, top with eight partitions (typical SRAM view, an estimate) | | 113.1 mW | not yet measured (partition 13.26 mW against 13.24) |
+| partition cells (synthesized, scan flops, no tap or fill) | about 8,400 | 8,398 | 8,437 (patched RTL); 8,458 in the database |
+| top cells without partitions | about 10,400 | 10,401 | 10,401 |
+| placed cells, partition / top | | 13,629 / 17,791 | 13,689 / 17,791 |
+| die area | 9,248 to 9,250 um2 (partition), 109,390 to 109,395 um2 (top) | 9,249.1 / 109,392.2 um2 | the same |
+| scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | pass, 2,084 flops in chain 0 |
+| no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
+| mutants caught, partition (release bars, top bench alone) | | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included) |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | running; R18's run of the layout groups on the same database passed 20 checks |
+| CI on a clean clone with an empty HOME | passes, about 20 minutes | 12 of 12 steps, 25 min 38 s (R20, commit `433b18b`, beside the sign-off runs of R18 and R19) | |
 
-The partition is far below its planned size even at the deepest loop buffer allowed (`LB_DEPTH` 14). Nothing was added to reach a size. The frozen outline is 101.952 x 90.720 um, and the die 441.828 x 247.590 um (about 1.8:1).
+The partition is far below the requirements' estimate even at the deepest loop buffer allowed (`LB_DEPTH` 14), and nothing was added to reach a size. The frozen outline is 101.952 x 90.720 um, and the die 441.828 x 247.590 um (about 1.8:1).
+
+## Release 1.0
+
+Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO partition passed its sign-off (R19); the ECO top's recording run, and the release runs of both levels that must follow it (`make release`), had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
 
 ## Status
 
-R13 gave SIGNOFF PASS for the partition and the top in one clean `make signoff` run, and the own checks (scan shift, reset check, flat timing, budgets, measurements, floorplan check, each with its failing case) passed. `signoff/pending` is empty. The partition's port budgets are derived from the routed top's share of each crossing (specification, section Port budgets), and `make budgets` holds them after every layout.
+The frozen database, both levels, is signed off: R18 gave SIGNOFF PASS for the partition and the top, and the own checks (scan shift, reset check, flat timing, budgets, measurements, floorplan check, each with its failing case) passed. The ECO database passed the partition's sign-off (R19: SIGNOFF PASS, 29 passed, with the `[frozen]` table against R18's partition and the goal on the worst fill wait), flat timing in both modes at SS and FF, `make budgets`, scan shift (chain 0 now 2,084 flip-flops), the reset check and the floorplan check. The ECO top's sign-off (`signoff/ispm_top_eco.toml`) was running; an earlier run of its layout groups on the same database (in R18's clone, before the ECO partition had a report) passed 20 checks, among them DRC, LVS, slack (+79.4 / +10.6 ps), clocks and `[frozen]`, and could not judge power and IR drop, which read the partition's report. `signoff/pending` is empty.
 
-Known weaknesses, none of them a failed check:
+Changes since R13:
 
-- The ECO of the requirements (a forced fill grant after 16 cycles of waiting) is not made yet, so a core that streams from one bank without a pause can hold a fill write, and the fence, indefinitely.
-- Hold margin at FF is thin: +6.1 ps in the partition, +8.0 ps flat.
-- The top carries 3,151 hold buffers (411 after the clock tree, 2,740 at global routing). In R07's layout they added up to 252 ps at SS to one fetch output, and the partition's fetch output budget (650 ps) still allows for that; in R13 the worst fetch output share is 499.5 ps.
-- The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it (`runs/r07-clean-signoff.rst`).
-- SRAM timing and power rest on the typical-only SRAM view and are estimates.
-- The sign-off DRC ran on 225 of the top's 1,125 windows and 36 of the partition's 110, as the command draws them.
+- The top's hold buffers fell from 3,151 to 1,325. The router's repair at global route had padded every port and partition path that met hold by less than about 50 ps; it now mends only what misses, and the budgets' reference register is picked again on the global routes (`runs/r15-top-hold-buffers.rst`). The top's sign-off setup rose from +63.0 to +79.4 ps and its hold at FF from +8.9 to +10.6 ps.
+- The top bench now predicts every grant from the ports, and at the release bars, without the partition bench, the partition's function checks catch all 30 and 20 mutants (25 of 30 in R07).
+- The ECO (requirements, section ECO) was made on the signed-off partition database as a scripted stage, with its RTL and testbench changes as a patch in `eco/` (`runs/r17-eco.rst`).
+- The hand-off carries the block's own LEF and Liberty at SS, TT and FF, SPEF per corner and SDC per mode of both levels.
+
+Open, with their reasons:
+
+- The partition's budgets stay at R13's figures. Derived again from the new top they would be up to 200 ps tighter, but each change of them changed the top's layout, whose shares then moved by up to 120 ps and whose hold buffers ranged from 866 to 5,245; three of four such layouts failed `make budgets` (R16). The top is laid out against the partition's timing view, not against the budgets.
+- The top's layout constraints give the request stations 25 ps more hold uncertainty. Where the budgets' reference register is a station, that margin reaches every port's hold check (R16c: 4,246 hold buffers). R18's layout picks another register.
+- Of the top's 1,325 hold buffers, about 340 at the fill port and 66 on scan hops are what the top's own sign-off needs; the rest cover the flat offset of the partitions' registers (about 360 at the fill port), the request stations' margin (about 270) and the flow timer's 28 ps of output hold pessimism (77 at the fetch outputs).
+- Hold margin at FF is thin: +6.1 ps in the partition and +8.0 ps flat (+6.3 ps flat on the ECO database).
+- The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
+- SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
+- The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
+- `make signoff` ran in two steps, R18 and R19, not as one command on one commit (see above).
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | continuous integration, as `.ci/run` calls it (about 20 minutes) |
-| `make sim`, `make sim-four-state` | every bench run, two-state and four-state |
+| `make test` | continuous integration, as `.ci/run` calls it, the ECO's function checks included (about 20 minutes) |
+| `make sim`, `make sim-four-state` | every bench run of the frozen design, two-state and four-state |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
-| `make handoff` | the hand-off views under `build/handoff` (GDS, partition LEF and Liberty, netlists, SPEF, SDC, and the partition budgets against the top's shares) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO on the partition's database, the four sign-off runs (the ECO's with the release bars) and the own checks on the frozen and the ECO database |
+| `make eco-partition` | the ECO alone: the patched copy of the sources in `build/eco_src`, its synthesis and the scripted stage on the routed partition |
+| `make handoff` | the hand-off under `build/handoff`, from the ECO database: block GDS, LEF and Liberty at SS, TT and FF; partition LEF and Liberty; netlists, SPEF per corner and SDC per mode of both levels; the partition budgets against the top's shares; the block's Liberty against its sign-off; the ECO's record |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, OpenROAD and KLayout, and the design tools listed in `tools/README.rst`, which also says which tool runs each step. `build/` holds every result and is never committed.
 
@@ -68,8 +83,8 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
 
 | document | contents |
 |---|---|
-| `doc/specification.rst` | the plan: units, pipeline, memories, arbitration and its bound, fill and fence, reset, clocking, scan, floorplan, power, budgets |
-| `doc/interface.rst` | what is seen at every port, cycle by cycle, and the outcome where requests meet |
-| `doc/design_review.rst` | the review findings and the test or run that covers each |
+| `doc/specification.rst` | the plan: units, pipeline, memories, arbitration and its bound, fill and fence, reset, clocking, scan, floorplan, power, budgets, and the ECO |
+| `doc/interface.rst` | what is seen at every port, cycle by cycle, and the outcome where requests meet, with the ECO's forced fill grant |
+| `doc/design_review.rst` | the review findings, the ECO's included, and the test or run that covers each |
 | `doc/integration.rst` | notes for the cluster integrator |
 | `runs/README.rst` | the table of runs and their records |
