@@ -124,7 +124,7 @@ Bench runs are named as in the specification, section Verification. The ECO test
    * - E2
      - A wait counted for the head write alone misses the requirement, and a figure read from that count can't fail. With a count that starts when a write reaches the head, a write arriving in cycle 0 is forced in cycle 16. A second write, arriving in cycle 2, reaches the head in cycle 17 and is forced in cycle 33, 31 cycles after its arrival, while a figure read from the count says 16.
      - serious
-     - The fill wait counts from the arrival at the partition's ``fill_in`` pins to the write, and every write waits at most 16 cycles, with an age for each of the two buffered writes. The figure is measured at the pins, apart from the arbiter's ages.
+     - The fill wait counts from the arrival at the partition's ``fill_in`` pins to the write, and every write waits at most 16 cycles, with an age for each of the two buffered writes. The partition testbench measures the wait at the pins, apart from the arbiter's ages, and the top testbench's figure comes from its reference model, held to the ports cycle by cycle.
      - fill_starve run (``worst_fill_wait_cycles`` at most 16, back-to-back writes under full streaming in both modes, every bank forced), which reports the starvation on the frozen RTL
    * - E3
      - The clock leaf nearest the ECO room is gated. On the gate of the bank read data, the age count lost an edge after each forced cycle, so the second write was forced after 17 cycles, and it missed reset while the bank was idle. On the gate of the write buffer's head entry it never counted. A new load on a signed-off leaf would also use up its hold margin of 6.1 ps.

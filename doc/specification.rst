@@ -589,7 +589,7 @@ The self-checking testbench drives ``ispm_top`` alone and compares its outputs w
    * - random
      - a seeded mix of redirects, ready, fills and configuration
    * - fill_starve
-     - ECO testbench only: back-to-back fill writes to every bank while all eight cores stream from distinct banks, so that every bank has a request in every cycle, in rotating and fixed mode. The fill wait of each write is measured at the partition pins as the interface specification defines it, section Forced fill grant (ECO), apart from the arbiter's ages. The run fails unless every bank took a forced grant in each mode. On the frozen RTL the same run reports the starved writes.
+     - ECO testbench only: back-to-back fill writes to every bank while all eight cores stream from distinct banks, so that every bank has a request in every cycle, in rotating and fixed mode. The fill wait of each write, as the interface specification defines it (section Forced fill grant (ECO)), comes from the reference model, which follows the fill path to the bank apart from the arbiter's ages, and whose cycle of every write is held to the ports: ``fill_tready`` in every cycle, the fence, and the bundle cycles of the cores that a forced cycle denies. The top-level testbench does not probe inside the block. The partition testbench measures the wait at the partition pins, from ``fill_in_valid`` to the ``fill_credit_return`` pulse. The run fails unless every bank took a forced grant in each mode. On the frozen RTL the same run reports the starved writes.
 
 The testbench prints four figures, and the ECO's testbench a fifth, each from one run only.
 
@@ -619,7 +619,7 @@ The testbench prints four figures, and the ECO's testbench a fifth, each from on
      - at most 3 (design 2)
    * - ``FIGURE worst_fill_wait_cycles``
      - fill_starve (ECO testbench)
-     - the worst fill wait over every bank, measured at the partition pins, with all eight cores streaming, in both arbitration modes
+     - the worst fill wait over every bank, with all eight cores streaming, in both arbitration modes, from the reference model held to the ports cycle by cycle
      - at most 16 (design 16)
 
 Latency counts from the cycle with ``redirect_valid`` high (cycle 0) to the first cycle in which ``bundle_valid`` is high with the first bundle.
