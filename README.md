@@ -8,7 +8,7 @@ The frozen database is signed off at both levels (R18: SIGNOFF PASS for the part
 
 ## Targets and results
 
-Every figure comes from the run named beside it. Run records are in `runs/`. `R18` is the frozen database of both levels, built and signed off on a clean clone of commit `4b90895` (RTL frozen at `7f79074`). `R19` is the ECO on that database, built and signed off with the release bars on a clean clone of commit `399bd43`, which changes only the ECO's files; it starts from R18's frozen databases. `make signoff` runs both in one go; R18 and R19 ran them as two steps, to start the ECO's sign-off while the frozen top's was still running.
+Every figure comes from the run named beside it. Run records are in `runs/`. `R18` is the frozen database of both levels, built and signed off on a clean clone of commit `4b90895` (RTL frozen at `7f79074`). `R19` is the ECO on that database, built and signed off on a clean clone of commit `399bd43` with the make targets of `433b18b`, commits that change only the ECO's files, make targets and documents; it starts from R18's frozen databases. `make signoff` runs both in one go; R18 and R19 ran them as two steps, to start the ECO's sign-off while the frozen top's was still running.
 
 | target | specification | frozen (R18) | ECO (R19) |
 |---|---|---|---|
