@@ -138,6 +138,6 @@ From the partition's sign-off of the ECO database (R19):
 Not checked
 -----------
 
-R19 is the ECO's part of ``make signoff`` on a clean clone of commit 399bd43 with the make targets of 433b18b, started from R18's frozen databases, whose inputs that commit leaves unchanged: the ECO stage, the partition's sign-off with ``--record``, the own checks on the ECO database (scan shift, reset check on RTL, netlist and routed netlist, flat timing, budgets, floorplan check) and the hand-off. The top's sign-off of the ECO database was still running when this record was written. A run of its layout groups on the same database, made in R18's clone before the ECO partition had a report, passed 20 checks (DRC, LVS, ``[frozen]``, slack, clocks and the rest) and could not judge power and IR drop, which read the partition's report. The release runs (``make release``) follow the recording runs and had not finished either.
+R19 is the ECO's part of ``make signoff`` on a clean clone of commit 399bd43 with the make targets of 433b18b, started from R18's frozen databases, whose inputs that commit leaves unchanged: the ECO stage, the partition's sign-off with ``--record``, the own checks on the ECO database (scan shift, reset check on RTL, netlist and routed netlist, flat timing, budgets, floorplan check) and the hand-off. The top's sign-off of the ECO database was still running when this record was written. A run of its layout groups on the same database, made in R18's clone before the ECO partition had a report, passed 20 checks (DRC, LVS, ``[frozen]``, slack, clocks and the rest) and could not judge power and IR drop, which read the partition's report. The partition's release run (``signoff run --release`` on ``signoff/ispm_partition_eco.toml``, after its recording run) gave SIGNOFF PASS, 30 passed, its figures within the record; the top's had not finished.
 
 Whether the sign-off DRC's drawn windows covered the ECO room was not established: the partition's DRC ran on 36 of 110 windows. The router's own DRC of the touched nets is clean. The figures through ECO cells are those of the ECO stage's report in R17.

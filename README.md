@@ -34,7 +34,7 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R1
 | scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | pass, 2,084 flops in chain 0 |
 | no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
 | mutants caught, partition (release bars, top bench alone) | | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included) |
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included); with the release bars SIGNOFF PASS (30 passed, the record compared) |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | running; R18's run of the layout groups on the same database passed 20 checks |
 | CI on a clean clone with an empty HOME | passes, about 20 minutes | 12 of 12 steps, 25 min 38 s (R20, commit `433b18b`, beside the sign-off runs of R18 and R19) | |
 
@@ -42,7 +42,7 @@ The partition is far below the requirements' estimate even at the deepest loop b
 
 ## Release 1.0
 
-Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO partition passed its sign-off (R19); the ECO top's recording run, and the release runs of both levels that must follow it (`make release`), had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
+Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO partition passed its sign-off (R19) and then its release run (SIGNOFF PASS, 30 passed). The ECO top's recording run, and its release run, which compares with that record, had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
 
 ## Status
 
