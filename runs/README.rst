@@ -308,6 +308,16 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      - 2,433 um2
    * - R19
      - as above
+     - top (ECO)
+     - merged GDS, whole sign-off: SIGNOFF PASS (30 passed, ``[frozen]``, levels and fill-wait goal included)
+     - +79.4 ps
+     - 0
+     - +10.6 ps
+     -
+     - 0 / 0
+     - 2,320 um2
+   * - R19
+     - as above
      - both, flat (ECO)
      - own checks on the ECO database, all passed
      - +91.5 ps

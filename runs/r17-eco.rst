@@ -138,6 +138,10 @@ From the partition's sign-off of the ECO database (R19):
 Not checked
 -----------
 
-R19 is the ECO's part of ``make signoff`` on a clean clone of commit 399bd43 with the make targets of 433b18b, started from R18's frozen databases, whose inputs that commit leaves unchanged: the ECO stage, the partition's sign-off with ``--record``, the own checks on the ECO database (scan shift, reset check on RTL, netlist and routed netlist, flat timing, budgets, floorplan check) and the hand-off. The top's sign-off of the ECO database was still running when this record was written. A run of its layout groups on the same database, made in R18's clone before the ECO partition had a report, passed 20 checks (DRC, LVS, ``[frozen]``, slack, clocks and the rest) and could not judge power and IR drop, which read the partition's report. The partition's release run (``signoff run --release`` on ``signoff/ispm_partition_eco.toml``, after its recording run) gave SIGNOFF PASS, 30 passed, its figures within the record; the top's had not finished.
+R19 is the ECO's part of ``make signoff`` on a clean clone of commit 399bd43 with the make targets of 433b18b, started from R18's frozen databases, whose inputs that commit leaves unchanged: the ECO stage, the partition's sign-off with ``--record``, the own checks on the ECO database (scan shift, reset check on RTL, netlist and routed netlist, flat timing, budgets, floorplan check) and the hand-off. The top's sign-off of the ECO database gave SIGNOFF PASS (30 passed): ``[frozen]`` holds its ports, netlist, clock tree and logic to the frozen top's netlist, levels reads the ECO partition's verdict, and the goal on the worst fill wait is met. Its setup (+79.4 ps) and hold (+10.6 ps) are the frozen top's, its power 113.3 mW against 113.1, its IR drop 1.02%, and its DRC ran on 225 of 1,125 windows. ``make measure`` on the ECO database gave 0 misses.
+
+The ECO's measurement at first failed and did harm. ``make eco-partition`` had copied the floorplan into the ECO's folder before the patched netlist, so the netlist was the newer file, and the measurement, which names the floorplan, ran the frozen flow's floorplan rule on the ECO's folder. That rule removed the ECO's final files and ran the frozen partition's and the frozen top's floorplans again, removing the top's later stages, while the top's release run was reading them. The files were restored from R18's clone, whose databases are the same (equal netlists and views), the copy order was mended (the floorplan now comes last and is touched), and the measurement ran again and passed. The ECO's sign-off runs had read their inputs before this happened; the top's release run was in its DRC, which reads the merged GDS, untouched.
+
+The partition's release run (``signoff run --release`` on ``signoff/ispm_partition_eco.toml``, after its recording run) gave SIGNOFF PASS, 30 passed, its figures within the record; the top's had not finished.
 
 Whether the sign-off DRC's drawn windows covered the ECO room was not established: the partition's DRC ran on 36 of 110 windows. The router's own DRC of the touched nets is clean. The figures through ECO cells are those of the ECO stage's report in R17.

@@ -51,3 +51,21 @@ ispm_top,setup_slack_ns,0.079428
 ispm_top,synth_cells,10401
 ispm_top,timed_endpoints,18370
 ispm_top,wire_length_um,534165
+ispm_top_eco,bench_bank_bundles_per_cycle,8
+ispm_top_eco,bench_loop_bundles_per_cycle,1
+ispm_top_eco,bench_redirect_bank_cycles,8
+ispm_top_eco,bench_redirect_loop_cycles,2
+ispm_top_eco,bench_worst_core_wait_cycles,43
+ispm_top_eco,bench_worst_fill_wait_cycles,16
+ispm_top_eco,cell_area_um2,2319.77
+ispm_top_eco,core_area_um2,109392
+ispm_top_eco,die_area_um2,109392
+ispm_top_eco,excepted_endpoints,0
+ispm_top_eco,exceptions,2
+ispm_top_eco,hold_slack_ns,0.010611
+ispm_top_eco,period_ns,1.176
+ispm_top_eco,power_mw,113.292
+ispm_top_eco,setup_slack_ns,0.079428
+ispm_top_eco,synth_cells,10401
+ispm_top_eco,timed_endpoints,18370
+ispm_top_eco,wire_length_um,534165

@@ -50,6 +50,8 @@ $(ECO_NETLIST): $(ECO_SOURCE_STAMP) $(PARTITION_SDC) $(TOOLS_DIR)/synth.tcl
 # flow from building the ECO's routed database again from earlier stages.
 # The floorplan, which the ECO keeps, and the patched netlist join the
 # results, so that the own checks read the ECO's folder as a partition's.
+# The floorplan must be the newer of the two, or a check that names it
+# makes the frozen flow's floorplan rule run on the ECO's folder.
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/ispm_partition/base
 ECO_REPORTS = $(ECO_BUILD)/reports/asap7/ispm_partition/base
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/config.mk) WORK_HOME=$(ECO_BUILD) \
@@ -68,8 +70,9 @@ $(ECO_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb $(ECO_NETLIST) $(PA
 	  ECO_START=frozen ECO_NETLIST=$(ECO_NETLIST)
 	$(ECO_ORFS) finish
 	test -s $(ECO_RESULTS)/6_final.def
-	cp $(PARTITION_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
 	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
+	touch $(ECO_RESULTS)/2_floorplan.odb
 
 # equivalence of the ECO netlist with the patched RTL
 eco-equiv: $(ECO_RESULTS)/6_final.gds

@@ -4,7 +4,7 @@ ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in ei
 
 ![ispm_top, routed in R18, drawn by `make pictures`](doc/images/ispm_top.png)
 
-The frozen database is signed off at both levels (R18: SIGNOFF PASS for the partition and the top, every own check passed). The ECO database is signed off at the partition (R19: SIGNOFF PASS, worst fill wait 16 cycles) and passes flat timing and every own check; its top-level sign-off run and the release runs were still running when this was written, so release 1.0 is not yet declared. See Status below.
+The frozen database is signed off at both levels (R18: SIGNOFF PASS for the partition and the top, every own check passed). The ECO database is signed off at both levels (R19: SIGNOFF PASS for the partition and the top, worst fill wait 16 cycles against 203 before) and passes flat timing and every own check. The partition's release run passed; the top's was still running when this was written, so release 1.0 is not yet declared. See Status below.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R1
 | gap between bundles under bank conflicts | 49 cycles frozen, 97 after the ECO (specification's bounds) | 43 | 43 |
 | partition setup slack, SS, both modes | at least 0 | +107.4 ps | +107.2 ps |
 | partition hold slack, FF | at least 0 | +6.1 ps | +6.1 ps |
-| top setup / hold slack (partition by its timing view) | at least 0 | +79.4 ps / +10.6 ps | +79.4 ps / +10.6 ps (R18's layout run of the ECO top, see Status) |
+| top setup / hold slack (partition by its timing view) | at least 0 | +79.4 ps / +10.6 ps | +79.4 ps / +10.6 ps |
 | flat setup (SS) / hold (FF) across both levels, eight contexts, both modes | at least 0 | +91.0 ps / +8.0 ps | +91.5 ps / +6.3 ps |
 | top's share of each crossing within the partition's budgets | every class, SS and FF | 10 of 10 classes | 10 of 10 classes |
 | top hold buffers (after the tree / at global route) | what sign-off needs | 1,325 (1,056 / 269); R13 had 3,151 | unchanged |
 | static IR drop, partition | at most 1% | 0.31% | 0.31% |
-| static IR drop, top | at most 2% | 1.02% | not yet measured |
-| power, top with eight partitions (typical SRAM view, an estimate) | | 113.1 mW | not yet measured (partition 13.26 mW against 13.24) |
+| static IR drop, top | at most 2% | 1.02% | 1.02% |
+| power, top with eight partitions (typical SRAM view, an estimate) | | 113.1 mW | 113.3 mW |
 | partition cells (synthesized, scan flops, no tap or fill) | about 8,400 | 8,398 | 8,437 (patched RTL); 8,458 in the database |
 | top cells without partitions | about 10,400 | 10,401 | 10,401 |
 | placed cells, partition / top | | 13,629 / 17,791 | 13,689 / 17,791 |
@@ -35,18 +35,18 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R1
 | no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
 | mutants caught, partition (release bars, top bench alone) | | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included); with the release bars SIGNOFF PASS (30 passed, the record compared) |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | running; R18's run of the layout groups on the same database passed 20 checks |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, `[frozen]`, levels and the fill-wait goal included) |
 | CI on a clean clone with an empty HOME | passes, about 20 minutes | 12 of 12 steps, 25 min 38 s (R20, commit `433b18b`, beside the sign-off runs of R18 and R19) | |
 
 The partition is far below the requirements' estimate even at the deepest loop buffer allowed (`LB_DEPTH` 14), and nothing was added to reach a size. The frozen outline is 101.952 x 90.720 um, and the die 441.828 x 247.590 um (about 1.8:1).
 
 ## Release 1.0
 
-Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO partition passed its sign-off (R19) and then its release run (SIGNOFF PASS, 30 passed). The ECO top's recording run, and its release run, which compares with that record, had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
+Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO database passed its sign-off at both levels (R19), and the partition then passed its release run (SIGNOFF PASS, 30 passed). The top's release run, which compares with the record of its sign-off, had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
 
 ## Status
 
-The frozen database, both levels, is signed off: R18 gave SIGNOFF PASS for the partition and the top, and the own checks (scan shift, reset check, flat timing, budgets, measurements, floorplan check, each with its failing case) passed. The ECO database passed the partition's sign-off (R19: SIGNOFF PASS, 29 passed, with the `[frozen]` table against R18's partition and the goal on the worst fill wait), flat timing in both modes at SS and FF, `make budgets`, scan shift (chain 0 now 2,084 flip-flops), the reset check and the floorplan check. The ECO top's sign-off (`signoff/ispm_top_eco.toml`) was running; an earlier run of its layout groups on the same database (in R18's clone, before the ECO partition had a report) passed 20 checks, among them DRC, LVS, slack (+79.4 / +10.6 ps), clocks and `[frozen]`, and could not judge power and IR drop, which read the partition's report. `signoff/pending` is empty.
+The frozen database, both levels, is signed off: R18 gave SIGNOFF PASS for the partition and the top, and the own checks (scan shift, reset check, flat timing, budgets, measurements, floorplan check, each with its failing case) passed. The ECO database passed the partition's sign-off (R19: SIGNOFF PASS, 29 passed, with the `[frozen]` table against R18's partition and the goal on the worst fill wait), flat timing in both modes at SS and FF, `make budgets`, scan shift (chain 0 now 2,084 flip-flops), the reset check and the floorplan check. The ECO top's sign-off (R19: SIGNOFF PASS, 30 passed) holds its database and netlist to the frozen top's (`[frozen]`), reads the ECO partition's verdict (levels) and meets the fill-wait goal; setup +79.4 ps and hold +10.6 ps are the frozen top's, and power is 113.3 mW against 113.1. `make measure` on the ECO database: 0 misses. `signoff/pending` is empty.
 
 Changes since R13:
 
