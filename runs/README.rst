@@ -326,6 +326,16 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R19
+     - as above
+     - both (ECO), release
+     - ``signoff run --release`` on both ECO configurations after their recording runs: SIGNOFF PASS, 30 and 31 passed
+     -
+     -
+     -
+     -
+     -
+     -
    * - R20
      - clean clone of 433b18b
      - CI

@@ -142,6 +142,6 @@ R19 is the ECO's part of ``make signoff`` on a clean clone of commit 399bd43 wit
 
 The ECO's measurement at first failed and did harm. ``make eco-partition`` had copied the floorplan into the ECO's folder before the patched netlist, so the netlist was the newer file, and the measurement, which names the floorplan, ran the frozen flow's floorplan rule on the ECO's folder. That rule removed the ECO's final files and ran the frozen partition's and the frozen top's floorplans again, removing the top's later stages, while the top's release run was reading them. The files were restored from R18's clone, whose databases are the same (equal netlists and views), the copy order was mended (the floorplan now comes last and is touched), and the measurement ran again and passed. The ECO's sign-off runs had read their inputs before this happened; the top's release run was in its DRC, which reads the merged GDS, untouched.
 
-The partition's release run (``signoff run --release`` on ``signoff/ispm_partition_eco.toml``, after its recording run) gave SIGNOFF PASS, 30 passed, its figures within the record; the top's had not finished.
+The partition's release run (``signoff run --release`` on ``signoff/ispm_partition_eco.toml``, after its recording run) gave SIGNOFF PASS, 30 passed, its figures within the record, and the top's (on ``signoff/ispm_top_eco.toml``, started beside the top's recording run) gave SIGNOFF PASS, 31 passed, its figures within the record when it ended.
 
 Whether the sign-off DRC's drawn windows covered the ECO room was not established: the partition's DRC ran on 36 of 110 windows. The router's own DRC of the touched nets is clean. The figures through ECO cells are those of the ECO stage's report in R17.

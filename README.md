@@ -4,7 +4,7 @@ ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in ei
 
 ![ispm_top, routed in R18, drawn by `make pictures`](doc/images/ispm_top.png)
 
-The frozen database is signed off at both levels (R18: SIGNOFF PASS for the partition and the top, every own check passed). The ECO database is signed off at both levels (R19: SIGNOFF PASS for the partition and the top, worst fill wait 16 cycles against 203 before) and passes flat timing and every own check. The partition's release run passed; the top's was still running when this was written, so release 1.0 is not yet declared. See Status below.
+The frozen database is signed off at both levels (R18: SIGNOFF PASS for the partition and the top, every own check passed). The ECO database is signed off at both levels (R19: SIGNOFF PASS for the partition and the top, worst fill wait 16 cycles against 203 before) and passes flat timing and every own check. Both ECO levels then passed their release runs, and the ECO database is released as 1.0 (below). See Status for what stays open.
 
 ## Targets and results
 
@@ -42,7 +42,17 @@ The partition is far below the requirements' estimate even at the deepest loop b
 
 ## Release 1.0
 
-Release 1.0 is the ECO database: the frozen RTL of commit `7f79074` with the patch `eco/ispm_eco.patch`, the partition after the scripted ECO and the top's unchanged database with the ECO partition's GDS merged in, as `make handoff` writes them. It is not declared yet. The ECO database passed its sign-off at both levels (R19), and the partition then passed its release run (SIGNOFF PASS, 30 passed). The top's release run, which compares with the record of its sign-off, had not finished when this was written. Until they pass, the hand-off built from R19 (`make handoff`) is a release candidate.
+Release 1.0 is the ECO database of R19: the frozen RTL of `7f79074` with `eco/ispm_eco.patch`, the partition after the scripted ECO in all eight places, and the top's signed-off database with the ECO partition's GDS merged in. It is built from commit `399bd43` (with the make targets of `433b18b`; later commits change records, documents and one ECO make rule), and `make handoff` writes it: the block's GDS, LEF and Liberty at SS, TT and FF; the partition's LEF and Liberty; the netlists, SPEF per corner and SDC per mode of both levels; the partition's budgets against the top's shares; the block's Liberty against its sign-off; and the ECO's record (`runs/r17-eco.rst`).
+
+| check on the ECO database | result | run |
+|---|---|---|
+| partition sign-off, recording run | SIGNOFF PASS, 29 passed | R19 |
+| partition sign-off with the release bars | SIGNOFF PASS, 30 passed (record compared) | R19 |
+| top sign-off, recording run | SIGNOFF PASS, 30 passed | R19 |
+| top sign-off with the release bars | SIGNOFF PASS, 31 passed (record compared) | R19 |
+| flat timing, both modes, SS and FF, eight contexts | pass, +91.5 / +6.3 ps | R19 |
+| worst fill wait, all eight cores streaming | 16 cycles (203 on the frozen RTL, where the run fails) | R19 bench |
+| own checks: budgets, scan shift, reset check, measurements, floorplan | pass | R19 |
 
 ## Status
 
@@ -64,7 +74,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- `make signoff` ran in two steps, R18 and R19, not as one command on one commit (see above).
+- `make signoff` ran in two steps, R18 and R19, not as one command on one commit (see above), and the release runs (`make release`) ran by hand beside them, with the same commands.
 
 ## Using it
 
