@@ -152,6 +152,21 @@ R16c showed a fault of R15's constraints. The request stations' extra hold uncer
 
 A change of the budgets changes the partition's netlist and views, and with them the top's layout. The top is laid out against the partition's timing view and not against the budgets, so its share of a crossing floats with the partition's slack, and moved by up to 120 ps between layouts (fetch outputs 418.5 to 545.0 ps, ``req_in`` 661.2 to 763.8 ps). Its hold buffers moved from 866 to 5,245 with it, most of them on scan hops and port paths at global route. A budget taken from one layout held only for that layout. The budgets therefore went back to R13's figures, under which the partition is built exactly as in R13 and the top exactly as in R15, and the tighter figures stay open until the top is laid out against the budgets themselves, for example with each crossing bounded by ``set_max_delay`` and ``set_min_delay`` in the top's layout constraints, which was not tried.
 
+R18: the clean sign-off of this top
+-----------------------------------
+
+R18 built both levels on a clean clone of 4b90895 with R13's partition budgets, so the partition came out as R13's and the top as R15's, byte for byte. The sign-off's last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS ispm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.079428 hold_slack_ns=0.010611 ...
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 225 of the die's 1125 windows; --seed draws others
+   SIGNOFF PASS ispm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing passed in both modes at SS and FF (+91.0 ps setup, +8.0 ps hold inside the partitions and +11.0 ps at the top), ``make budgets`` passed in all ten classes, and ``make measure`` gave 0 misses. The top's cells went from 19,745 placed (R13) to 17,791, its cell area from 2,494.3 to 2,319.8 um2 and its power from 113.5 to 113.1 mW. The partition's hold buffers are unchanged (2,186 after the tree and 1,500 at global route), since its flow and inputs are.
+
 Worst setup path and what is open
 ---------------------------------
 
