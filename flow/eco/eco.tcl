@@ -84,7 +84,12 @@ set registers [eco::new_registers]
 set held [eco::reset_values $registers]
 set cells {inverter INVx1_ASAP7_75t_R and AND2x2_ASAP7_75t_R or OR2x2_ASAP7_75t_R}
 set analysis [eco::analyse $registers $held]
-set used [eco::prune $analysis $cells]
+# Every cut point is used. Leaving out those that random simulation finds
+# redundant was tried: on a partition built under other port budgets it left
+# out one that the equivalence check then showed was needed.
+set used [lmap entry [lsort -integer -index 1 [lmap {word nets} [dict get $analysis cuts] {
+  list $word [dict get $analysis tainted [lindex $nets 0]]
+}]] {lindex $entry 0}]
 set patch [eco::assemble $analysis $used $cells]
 note [format "patch: %d new registers, %d of %d cut points used (%d masked), %d gates copied, %d endpoints rewired" \
   [llength $registers] [llength $used] [dict size [dict get $analysis cuts]] \

@@ -345,6 +345,30 @@ proc eco::support {design nets} {
   dict keys $found
 }
 
+# Old nets among candidates whose sources (ports, registers and macro
+# outputs) all lie among those of the new net, the new registers aside.
+# Random words do not tell apart two nets that differ only where many bits
+# are equal at once, such as an address compare against a configuration
+# register, but such a net has sources that the new net lacks.
+proc eco::same_sources {candidates net registers} {
+  set allowed [dict create]
+  foreach key [support new [list $net]] {
+    if {[lindex [split $key /] 0] ni $registers} {
+      dict set allowed $key 1
+    }
+  }
+  lmap candidate $candidates {
+    set inside 1
+    foreach key [support old [list $candidate]] {
+      if {![dict exists $allowed $key]} {
+        set inside 0
+        break
+      }
+    }
+    expr {$inside ? $candidate : [continue]}
+  }
+}
+
 # Values of the new registers in reset. The reset is found as the one source
 # that, held at one level, gives every new register a constant next state.
 proc eco::reset_values {registers} {
@@ -442,7 +466,8 @@ proc eco::find_cuts {registers held words reaching} {
           }
           dict set visited $output 1
           set word [value new $output]
-          if {![constant $word] && [dict exists $words $word] && ![dict exists $blocked $word]} {
+          if {![constant $word] && [dict exists $words $word] && ![dict exists $blocked $word]
+              && [llength [same_sources [dict get $words $word] $output $registers]]} {
             dict lappend cuts $word $output
           } else {
             lappend queue $output
@@ -637,8 +662,12 @@ proc eco::assemble {analysis used cells} {
     lassign $::eco::new_driver($net) kind name
     if {![dict exists $tainted $net]} {
       set word [value new $net]
+      set sources {}
       if {[dict exists $words $word]} {
-        dict set feeds $net [lindex [roots old [dict get $words $word]] 0]
+        set sources [same_sources [roots old [dict get $words $word]] $net $registers]
+      }
+      if {[llength $sources]} {
+        dict set feeds $net [lindex $sources 0]
         continue
       }
       if {$kind ne "logic"} {
@@ -686,7 +715,7 @@ proc eco::assemble {analysis used cells} {
     if {[dict exists $words $complement]} {
       lappend members {*}[dict get $words $complement]
     }
-    foreach root [roots old $members] {
+    foreach root [same_sources [roots old $members] $cut $registers] {
       set positive [expr {[value old $root] == $word}]
       if {[dict exists $masked $cut]} {
         lassign [dict get $masked $cut] trigger form
@@ -742,27 +771,6 @@ proc eco::assemble {analysis used cells} {
   }
 
   dict create registers $registers gates $gates nets $nets rewires $rewires copies [llength $copies]
-}
-
-# cuts that the patch needs: each cut, nearest the new registers first, is
-# left out where the database with the rest still equals the new netlist
-proc eco::prune {analysis cells} {
-  set tainted [dict get $analysis tainted]
-  set order [lsort -integer -index 1 [lmap {word nets} [dict get $analysis cuts] {
-    list $word [dict get $tainted [lindex $nets 0]]
-  }]]
-  set used [lmap entry $order {lindex $entry 0}]
-  set keys [lsort [array names ::eco::new_endpoint]]
-  forget new
-  foreach entry $order {
-    set trial [lsearch -all -inline -not -exact $used [lindex $entry 0]]
-    build [assemble $analysis $trial $cells]
-    forget eco
-    if {[llength [lsearch -all -inline -not [differences eco $keys] {port/scan_out*}]] == 0} {
-      set used $trial
-    }
-  }
-  return $used
 }
 
 # names in the database
