@@ -62,7 +62,7 @@ function-eco: eco-source
 # Every step runs, and one that needs a failed step fails with it. The ECO's
 # function checks run beside the others, their output kept apart.
 CI_STEPS = function-partition function-top partition-place partition-equiv partition-early \
-  partition-abstract top-early check-floorplan check-floorplan-bad reset-check reset-check-bad
+  partition-abstract budget-view-bad top-early check-floorplan check-floorplan-bad reset-check reset-check-bad
 
 ci:
 	mkdir -p build
@@ -104,7 +104,7 @@ release:
 	signoff run signoff/ispm_top_eco.toml -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/ispm_top_eco
 
 OWN_CHECKS = scan-shift scan-shift-bad reset-check reset-check-routed reset-check-bad \
-  flat-timing flat-timing-bad budgets budgets-bad check-floorplan check-floorplan-bad
+  flat-timing flat-timing-bad budgets budgets-bad budget-view-bad check-floorplan check-floorplan-bad
 
 own-checks:
 	status=0; \

@@ -43,32 +43,36 @@ set outside [at_mean_arrival clk]
 # The top's share of each crossing in ps, late for -max and early for -min,
 # for every class of pin. They come from the routed top read with the
 # partition's timing views in all eight places (the make target budgets,
-# scripts/crossbar_budgets.tcl): the worst late share at SS or FF plus 25 ps,
-# rounded up to 25 ps, and the worst early share less 10 ps, rounded down to
-# 25 ps and never above zero. The fetch budgets hold the top's 420 and 345 ps,
-# the top's wire and buffers to the die edge, and the offset between the top's
-# mean clock arrival and this partition's. Every crossbar, fill and
-# configuration pin is registered on both sides. The specification's port
-# budget table gives the measured shares beside these figures.
+# scripts/crossbar_budgets.tcl): the worst late share plus 25 ps, rounded up
+# to 25 ps, and the worst early share less 10 ps, rounded down to 25 ps and
+# never above zero. The -max figures were derived again from the top whose
+# repair no longer pads met hold paths (run R15); the -min figures are those
+# of run R12. The top is laid out against the partition's budget view, whose
+# port arcs these figures set, so its shares keep to them. The fetch budgets
+# hold the top's 420 and 345 ps, the top's wire and buffers to the die edge,
+# and the offset between the top's mean clock arrival and this partition's.
+# Every crossbar, fill and configuration pin is registered on both sides. The
+# specification's port budget table gives the measured shares beside these
+# figures.
 set share_max_fetch_in 550
 set share_min_fetch_in -25
-set share_max_fetch_out 650
+set share_max_fetch_out 450
 set share_min_fetch_out -25
-set share_max_rsp_out 875
+set share_max_rsp_out 775
 set share_min_rsp_out 0
-set share_max_rsp_in 350
+set share_max_rsp_in 325
 set share_min_rsp_in 0
-set share_max_req_out 800
+set share_max_req_out 675
 set share_min_req_out 0
-set share_max_req_in 800
+set share_max_req_in 700
 set share_min_req_in 0
-set share_max_fill_in 575
+set share_max_fill_in 525
 set share_min_fill_in 0
-set share_max_credit 625
+set share_max_credit 400
 set share_min_credit 0
-set share_max_cfg 550
+set share_max_cfg 500
 set share_min_cfg 0
-set share_max_rst 300
+set share_max_rst 275
 set share_min_rst 0
 
 # fetch port

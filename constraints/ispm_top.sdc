@@ -36,10 +36,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Layout holds every input 25 ps past the mean edge. Flat timing counts the
-# budgets from the mean of all registers, the partitions' included, which the
-# tree leaves about 23 ps (FF) and 32 ps (SS) ahead of the top's own registers,
-# so an input that held here by less could fail there.
+# Layout holds every input that the top's own registers capture 25 ps past
+# the mean edge. Flat timing counts the budgets from the mean of all
+# registers, the partitions' included, which the tree leaves about 23 ps (FF)
+# and 32 ps (SS) ahead of the top's own registers, so an input that held here
+# by less could fail there. The fetch inputs run to the partitions' pins, where
+# the partition's budget view holds them to the partition's own -min budget.
 set input_hold 0
 if {$mode eq "none"} {
   set input_hold -25
@@ -49,7 +51,7 @@ if {$mode eq "none"} {
 set fetch_inputs [get_ports {fetch*_redirect_valid fetch*_redirect_target* fetch*_bundle_ready}]
 set fetch_outputs [get_ports {fetch*_bundle_valid fetch*_bundle_data* fetch*_bundle_pc* fetch*_bundle_error}]
 set_input_delay {*}$outside -max 420 $fetch_inputs
-set_input_delay {*}$outside -min $input_hold $fetch_inputs
+set_input_delay {*}$outside -min 0 $fetch_inputs
 set_output_delay {*}$outside -max 345 $fetch_outputs
 set_output_delay {*}$outside -min 0 $fetch_outputs
 
@@ -63,19 +65,6 @@ set_output_delay {*}$outside -min 0 [get_ports fill_tready]
 # reset, budgeted as the fill port beside it
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
-
-# The partition's budget promises that req_out holds only to the partition's
-# mean edge, and the request stations clock 12 to 19 ps (FF) after that edge.
-# Once the tree is built, layout gives the stations 25 ps more hold
-# uncertainty, so that the request crossbar keeps to the budget and not only
-# to the partition's timing view.
-if {$mode eq "none" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-  set stations {}
-  foreach pin [get_fanout -from [get_pins u_partition*/req_out_*] -endpoints_only] {
-    lappend stations [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-  }
-  set_clock_uncertainty -hold 35 [lsort -unique $stations]
-}
 
 # Scan ports carry nothing in functional mode, where they keep a delay only so
 # that no path is left unconstrained. Each side takes a fifth of the period.

@@ -147,7 +147,7 @@ handoff: $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/ispm_top.gds
 	cp $(HANDOFF_VIEWS)/ispm_top.lef $(HANDOFF_VIEWS)/ispm_top_*.lib $(HANDOFF)/
-	cp $(HANDOFF_PARTITION_VIEWS)/ispm_partition.lef $(HANDOFF_PARTITION_VIEWS)/ispm_partition_*.lib $(HANDOFF)/
+	cp $(HANDOFF_PARTITION_VIEWS)/ispm_partition.lef $(foreach corner,WC TC BC,$(HANDOFF_PARTITION_VIEWS)/ispm_partition_$(corner).lib) $(HANDOFF)/
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/ispm_top.v
 	cp $(HANDOFF_PARTITION_RESULTS)/6_final.v $(HANDOFF)/ispm_partition.v
 	cp $(HANDOFF_SPEF_DIR)/*.spef $(HANDOFF_SDC_DIR)/*.sdc $(HANDOFF)/

@@ -141,3 +141,17 @@ budgets-bad:
 	  --shares $(BUDGETS_OUT)/shares_WC.txt --shares $(BUDGETS_OUT)/shares_BC.txt --out $(BUDGETS_OUT)/bad.txt
 	grep -q "^req_out .*fail: late share over the budget" $(BUDGETS_OUT)/bad.txt
 	grep -q "^FAIL budgets" $(BUDGETS_OUT)/bad.txt
+
+# The budget view must refuse a slack table that lacks an edge of a port
+# whose arcs it moves, here the rising setup slack of fetch_bundle_valid.
+.PHONY: budget-view-bad
+budget-view-bad:
+	test -s $(PARTITION_VIEWS)/ispm_partition_WC.slacks && test -s $(PARTITION_VIEWS)/ispm_partition_WC.lib
+	mkdir -p $(CHECKS_BUILD)/budget_view
+	sed 's/^fetch_bundle_valid [^ ]*/fetch_bundle_valid -/' $(PARTITION_VIEWS)/ispm_partition_WC.slacks \
+	  > $(CHECKS_BUILD)/budget_view/bad.slacks
+	! python3 -B $(CHECKS_DIR)/budget_view.py --lib $(PARTITION_VIEWS)/ispm_partition_WC.lib \
+	  --slacks $(CHECKS_BUILD)/budget_view/bad.slacks --out $(CHECKS_BUILD)/budget_view/bad.lib \
+	  2> $(CHECKS_BUILD)/budget_view/bad.log
+	grep -q "fetch_bundle_valid: no max slack for the rise edge" $(CHECKS_BUILD)/budget_view/bad.log
+	test ! -e $(CHECKS_BUILD)/budget_view/bad.lib

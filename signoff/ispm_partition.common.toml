@@ -30,54 +30,54 @@ reason = "bits 3 to 0 of a redirect target are ignored (the interface specificat
 [[timing.port]]
 name = "fetch_*"
 input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # return crossbar
 [[timing.port]]
 name = "rsp_out_*"
-output_ns = [0.0, 0.875]
+output_ns = [0.0, 0.775]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rsp_in_*"
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.325]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # request crossbar
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.800]
-output_ns = [0.0, 0.800]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.675]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # fill and credit
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "fill_credit_return"
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # configuration and reset
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.275]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -26,3 +26,8 @@ write_timing_model -scene $corner -library_name ispm_partition_$corner \
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/ispm_partition.lef
 }
+
+# the partition's slack at each port, from which the top's budget view is made
+if {[info exists ::env(PORT_SLACKS)] && $::env(PORT_SLACKS) ne ""} {
+  source [file join [file dirname [info script]] port_slacks.tcl]
+}

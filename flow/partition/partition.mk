@@ -104,8 +104,15 @@ $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/5_route.odb
 	$(PARTITION_ORFS) finish
 	test -s $(PARTITION_RESULTS)/6_final.def
 
-# views for the top, one session for each corner
+# views for the top, one session for each corner, and the budget views that
+# the top is synthesized and laid out against: the slow and fast views with
+# each port's arcs moved by the partition's slack there (scripts/budget_view.py).
+# The fetch outputs keep their early clock-to-output: they run to the die's
+# ports, whose own hold constraint binds them there, and moved, they took the
+# top from about 1,100 hold buffers to 2,200 and more, most of them on the
+# fetch outputs, where the flow's timer is pessimistic about output hold (R21).
 PARTITION_VIEWS = $(PARTITION_BUILD)/views
+BUDGET_VIEW_OPTIONS = --hold-guard 0 --keep-early 'fetch_*'
 
 partition-abstract: partition-final
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION_BUILD)/abstract.sdc
@@ -114,9 +121,16 @@ partition-abstract: partition-final
 	for corner in WC TC BC; do \
 	  $(PARTITION_ORFS) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) \
 	    CORNERS=$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(PARTITION_BUILD)/abstract.sdc \
-	    VIEWS_DIR=$(PARTITION_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	    VIEWS_DIR=$(PARTITION_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    PORT_SLACKS=$(PARTITION_VIEWS)/ispm_partition_$$corner.slacks PORT_SLACKS_SDC=$(PARTITION_BUILD)/abstract.sdc || exit 1; \
+	done
+	for corner in WC BC; do \
+	  python3 -B $(PROJECT_ROOT)/scripts/budget_view.py --lib $(PARTITION_VIEWS)/ispm_partition_$$corner.lib \
+	    --slacks $(PARTITION_VIEWS)/ispm_partition_$$corner.slacks $(BUDGET_VIEW_OPTIONS) \
+	    --out $(PARTITION_VIEWS)/ispm_partition_$$corner.budget.lib || exit 1; \
 	done
 	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/ispm_partition.gds
-	for view in ispm_partition.lef ispm_partition.gds ispm_partition_WC.lib ispm_partition_TC.lib ispm_partition_BC.lib; do \
+	for view in ispm_partition.lef ispm_partition.gds ispm_partition_WC.lib ispm_partition_TC.lib ispm_partition_BC.lib \
+	    ispm_partition_WC.budget.lib ispm_partition_BC.budget.lib; do \
 	  test -s $(PARTITION_VIEWS)/$$view || exit 1; \
 	done

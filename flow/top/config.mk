@@ -14,13 +14,16 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDFL* DFFL*
 
-# partition views
+# partition views: the layout reads the budget views, whose port arcs are
+# moved by the partition's own slack, so that the top's share of each
+# crossing keeps to the partition's port budgets (specification, section
+# Port budgets). Sign-off and flat timing read the real views.
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/partition/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/ispm_partition.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/ispm_partition_WC.lib
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/ispm_partition_WC.budget.lib
 export CORNERS = WC BC
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ispm_partition_WC.lib
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ispm_partition_BC.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ispm_partition_WC.budget.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ispm_partition_BC.budget.lib
 
 # floorplan
 # The spine carries about 1,370 horizontal wires on M4 and M6 at 70% use

@@ -11,10 +11,10 @@ TOP_NETLIST = $(TOP_BUILD)/synth/ispm_top.v
 
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/partition/views
 PARTITION_LEF = $(abspath $(PARTITION_VIEWS))/ispm_partition.lef
-PARTITION_LIB_WC = $(abspath $(PARTITION_VIEWS))/ispm_partition_WC.lib
+PARTITION_LIB_WC = $(abspath $(PARTITION_VIEWS))/ispm_partition_WC.budget.lib
 
 # Synthesis maps to the slow corner's LVT and RVT cells. The partition is a
-# cell of its own slow timing view.
+# cell of its slow budget view, as in layout.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_SYNTH_LIBS = \
   $(foreach vt,LVT RVT,$(sort $(wildcard $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*)))) \
