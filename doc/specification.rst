@@ -388,7 +388,7 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, on the layout of run R15.
+Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, on the layout of run R21, the first laid out against the partition's budget view.
 
 .. list-table::
    :header-rows: 1
@@ -418,83 +418,83 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - ``fetch_redirect_*``, ``fetch_bundle_ready``
      - 550 / -25
      -
-     - 511.8 / -1.8
+     - 491.8 / -15.1
      -
      - derived
    * - partition
      - ``fetch_bundle_*`` outputs
      -
-     - 650 / -25
+     - 450 / -25
      -
-     - 422.3 / -2.9
+     - 398.4 / -10.5
      - derived
    * - partition
      - ``rsp_out_*``
      -
-     - 875 / 0
+     - 775 / 0
      -
-     - 747.5 / 26.0
+     - 673.6 / 43.8
      - derived
    * - partition
      - ``req_out_*``
      -
-     - 800 / 0
+     - 675 / 0
      -
-     - 641.6 / 12.0
+     - 538.5 / 41.7
      - derived
    * - partition
      - ``fill_credit_return``
      -
-     - 625 / 0
+     - 400 / 0
      -
-     - 366.2 / 7.3
+     - 224.1 / 37.9
      - derived
    * - partition
      - ``rsp_in_*``
-     - 350 / 0
+     - 325 / 0
      -
-     - 294.6 / 26.1
+     - 231.4 / 15.7
      -
      - derived
    * - partition
      - ``req_in_*``
-     - 800 / 0
+     - 700 / 0
      -
-     - 664.4 / 25.1
+     - 519.5 / 20.3
      -
      - derived
    * - partition
      - ``fill_in_*``
-     - 575 / 0
+     - 525 / 0
      -
-     - 478.5 / 35.5
+     - 379.8 / 35.4
      -
      - derived
    * - partition
      - ``cfg_*``
-     - 550 / 0
+     - 500 / 0
      -
-     - 462.8 / 40.6
+     - 334.0 / 41.6
      -
      - derived
    * - partition
      - ``rst_n``
-     - 300 / 0
+     - 275 / 0
      -
-     - 241.7 / 46.4
+     - 187.8 / 31.0
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top. The first layout under these budgets (run R11) brought the early share of the fetch outputs to 1.3 ps, so their ``-min`` delay takes the rule's figure for that layout, -25 ps; every other budget covers both layouts. On the layout of run R15 every share lies within its budget. The closest late share is the fetch inputs' 511.8 ps against 550, and the closest early shares are the fetch outputs' -2.9 ps against -25 and the credit output's 7.3 ps against 0.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top.
 
-The measured shares above come from the routed top of run R15, whose flow repairs hold only where it is missed. The budgets were derived on the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output (partition 3's ``fetch_bundle_pc[0]``) carried six of those hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack, and the request crossbar's worst path carried the repair's buffers across the die. Without the padding, R15's shares lie 25 to 260 ps under the budgets, and the rule would give tighter figures (fetch outputs 450 ps, ``rsp_out`` 775, ``req_out`` 675, ``req_in`` 700, ``rsp_in`` 325, ``fill_in`` 525, credit 400, configuration 500, ``rst_n`` 275).
+The ``-max`` figures were derived from the routed top of run R15, whose flow repairs hold only where it is missed. The earlier figures (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) came from the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output carried six such hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack. The ``-min`` figures are unchanged since run R12.
 
-They were tried and are not kept. A change of the budgets changes the partition's netlist and views, and with them the top's layout, and in four layouts under tighter budgets (run R16) the top's share of a crossing moved by up to 120 ps from one layout to the next (fetch outputs 418.5 to 545.0 ps, ``req_in`` 661.2 to 763.8 ps, fetch inputs' early share -1.8 to -31.8 ps). Three of the four failed ``make budgets``. The top is laid out against the partition's timing view and not against the budgets, so a share floats with the partition's own slack, and a budget taken from one layout holds only for that layout. The budgets therefore stay at the figures above, which hold on every layout seen since R07, until the top is laid out against the budgets themselves. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move; the fetch outputs keep their early clock-to-output, since their hold is bound by the top's own port constraint at the die edge, and moved, they took the top from about 1,100 hold buffers to 2,200 and more in run R21's trials. Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R21 every share lies within its budget; the closest late share is the fetch outputs' 398.4 ps against 450, and the closest early shares are the fetch inputs' -15.1 ps and the fetch outputs' -10.5 ps against -25, and the return inputs' 15.7 ps against 0. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~
 
-The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 650 ps in place of the planned 450 and 375).
+The core takes 765 ps of the period (65%) for branch resolution and decode, split as 420 ps before the inputs of the block and 345 ps after its outputs. A path from a fetch input to a fetch output in one cycle would have the remaining 35% (411 ps). There is none, because every fetch output is driven from a register. From a fetch input the block has 1176 - 420 - 35 = 721 ps up to the first register, its setup included. To a fetch output it has 1176 - 345 - 35 = 796 ps from the clock at the output register, clock-to-output included. At the partition the fetch budgets hold the top's wire and buffers between the die edge and the partition pin, and the offset between the top's mean clock arrival and the partition's, as measured above (550 and 450 ps in place of the planned 450 and 375).
 
 Return crossbar
 ~~~~~~~~~~~~~~~
