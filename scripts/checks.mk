@@ -108,6 +108,25 @@ pictures:
 	  IMAGE_WIDTH=700 IMAGE_PNG=doc/images/ispm_top.png \
 	  openroad -no_init -exit scripts/layout_image.tcl > build/checks/pictures_top.log 2>&1
 
+# Each level's hold buffers by the endpoint that they delay, after the tree
+# and at global route: a report for the run records, not a check. It fails on
+# a buffer that it cannot group.
+HOLD_GROUPS_OUT = $(CHECKS_BUILD)/hold_groups
+hold_groups_session = HOLD_TREE_DB=$(1)/4_1_cts.odb HOLD_NAMES_OUT=$(HOLD_GROUPS_OUT)/$(2)_tree.txt \
+	  $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/hold_buffer_groups.tcl \
+	  > $(HOLD_GROUPS_OUT)/$(2)_tree.log 2>&1 || { tail -n 20 $(HOLD_GROUPS_OUT)/$(2)_tree.log; exit 1; }; \
+	HOLD_TREE_NAMES=$(HOLD_GROUPS_OUT)/$(2)_tree.txt HOLD_FINAL_DB=$(1)/6_final.odb \
+	  HOLD_GROUPS_OUT=$(HOLD_GROUPS_OUT)/$(2).txt \
+	  $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/hold_buffer_groups.tcl \
+	  > $(HOLD_GROUPS_OUT)/$(2).log 2>&1 || { tail -n 20 $(HOLD_GROUPS_OUT)/$(2).log; exit 1; }; \
+	sed -n '/^group /,$$p' $(HOLD_GROUPS_OUT)/$(2).log
+
+.PHONY: hold-groups
+hold-groups: $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_GROUPS_OUT)
+	$(call hold_groups_session,$(PARTITION_RESULTS),ispm_partition)
+	$(call hold_groups_session,$(TOP_RESULTS),ispm_top)
+
 # The top's share of each crossing at the partition's pins, against the
 # budgets in the partition's constraints, at both corners. The partition's
 # own session gives its mean insertion delay first.
