@@ -13,7 +13,7 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF")
 STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def base_name(cell):
