@@ -1,16 +1,17 @@
-# Counts the top's hold buffers by the endpoint that they delay.
+# Counts a level's hold buffers by the endpoint that they delay.
 #
 # Reads the database after the clock tree (HOLD_TREE_DB, a session that
 # writes HOLD_NAMES_OUT) and then the final one (HOLD_FINAL_DB, with those
-# names as HOLD_TREE_NAMES). A hold buffer is an instance that timing repair named
-# hold*; it is counted as inserted after the tree if that database holds it
+# names as HOLD_TREE_NAMES). A hold buffer is an instance that timing repair
+# named hold*; it is counted as inserted after the tree if that database holds it
 # already, and at global route otherwise. Each buffer is followed forward
 # through logic to the registers, clock gates, macros, partition pins and
 # output ports that it reaches, and grouped by them: a scan input if it
 # reaches one, else by the first of them in name order (an output port, a
 # partition's pin by name, or a top module's registers). Writes one line a
-# group and one a buffer to
-# HOLD_GROUPS_OUT, and fails on a buffer that it cannot place in a group.
+# group and one a buffer to HOLD_GROUPS_OUT, with the number of buffers whose
+# input comes from an input port through buffers alone. It fails on a buffer
+# that it cannot place in a group.
 
 # registers, clock gates, latches, macros and partitions end a trace
 proc endpoint_inst {inst} {
@@ -55,6 +56,37 @@ proc sinks_of {net} {
     }
   }
   return $result
+}
+
+# whether the buffer's input comes from a port through buffers alone
+proc from_port {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
 }
 
 proc group_of {sinks} {
@@ -160,9 +192,12 @@ foreach inst [$block getInsts] {
   if {![info exists count($group,tree)]} {
     set count($group,tree) 0
     set count($group,grt) 0
+    set count($group,port) 0
   }
   incr count($group,$stage)
-  puts $out "buffer $name $stage $group"
+  set port [from_port $inst]
+  incr count($group,port) $port
+  puts $out "buffer $name $stage [expr {$port ? {port} : {logic}}] $group"
 }
 
 set groups {}
@@ -173,10 +208,11 @@ set lines {}
 foreach group $groups {
   lappend lines [list [expr {$count($group,tree) + $count($group,grt)}] $group]
 }
-puts [format "%-28s %6s %6s %6s" group tree grt total]
+puts [format "%-28s %6s %6s %6s %10s" group tree grt total "from port"]
 foreach line [lsort -integer -decreasing -index 0 $lines] {
   set group [lindex $line 1]
-  set text [format "%-28s %6d %6d %6d" $group $count($group,tree) $count($group,grt) [lindex $line 0]]
+  set text [format "%-28s %6d %6d %6d %10d" $group $count($group,tree) $count($group,grt) [lindex $line 0] \
+    $count($group,port)]
   puts $text
   puts $out "group $text"
 }
