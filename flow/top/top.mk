@@ -10,8 +10,12 @@ TOP_RTL = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 TOP_NETLIST = $(TOP_BUILD)/synth/ispm_top.v
 
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/partition/views
-PARTITION_LEF = $(abspath $(PARTITION_VIEWS))/ispm_partition.lef
-PARTITION_LIB_WC = $(abspath $(PARTITION_VIEWS))/ispm_partition_WC.budget.lib
+# The top is always built from the frozen partition's views. The checks of
+# the ECO database set PARTITION_VIEWS to the ECO partition's, which have no
+# budget view, and must not send make to rebuild the top from them.
+TOP_PARTITION_VIEWS := $(PROJECT_ROOT)/build/flow/partition/views
+PARTITION_LEF = $(TOP_PARTITION_VIEWS)/ispm_partition.lef
+PARTITION_LIB_WC = $(TOP_PARTITION_VIEWS)/ispm_partition_WC.budget.lib
 
 # Synthesis maps to the slow corner's LVT and RVT cells. The partition is a
 # cell of its slow budget view, as in layout.
@@ -24,7 +28,7 @@ TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFL* DFF
 # The flow reads the netlist that synthesis copies into its results, and -o
 # keeps it from rebuilding that netlist with its own synthesis.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
-  WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS) \
+  WORK_HOME=$(TOP_BUILD) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOOL_SETTINGS_TCL=$(PNR_TOP_SETTINGS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final
@@ -85,7 +89,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_prepa
 # layout merged in
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PARTITION_VIEWS)/ispm_partition.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PARTITION_VIEWS)/ispm_partition.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) finish
 	test -s $(TOP_RESULTS)/6_final.def
