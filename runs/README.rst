@@ -346,6 +346,116 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R21
+     - working build, commits 6c69c9b to 512d522, six layouts of the top against the partition's budget view (R21a to R21f)
+     - top
+     - GDS, ``make budgets``, flat timing; R21f: 1,081 hold buffers, top sign-off groups slack, electrical, clocks, sdc, constrained: pass
+     - +105.2 ps
+     - 0
+     - +5.8 ps
+     -
+     -
+     -
+   * - R22
+     - clean clone of 6c81d3b (``make signoff``, 2 h 49 min, exit 2)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed)
+     - +97.4 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 / 0
+     - 2,431 um2
+   * - R22
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 1,081 hold buffers
+     - +105.2 ps
+     - 0
+     - +5.8 ps
+     -
+     - 0 / 0
+     - 2,359 um2
+   * - R22
+     - as above
+     - both, flat
+     - own checks: all passed but scan shift (the chain tracer's inverter names) and the ECO database's measurements (a make rule), both fixed
+     - +98.4 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
+   * - R23
+     - clean clone of 6c81d3b
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 22 min 22 s, beside R22
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R24
+     - clean clone of c2baa85 (``make signoff``; the top's sign-off run again after an out-of-memory kill, the ECO measurements again at 269b9e8)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed)
+     - +97.4 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 / 0
+     - 2,431 um2
+   * - R24
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 1,081 hold buffers
+     - +105.2 ps
+     - 0
+     - +5.8 ps
+     -
+     - 0 / 0
+     - 2,359 um2
+   * - R24
+     - as above
+     - both, flat
+     - own checks on both databases, all passed (measure: 0 misses)
+     - +98.4 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
+   * - R25
+     - clean clone of 499c688 with a ``-min`` of -25 ps on the partition's crossbar and credit outputs
+     - both
+     - layout, ``make budgets``, flat timing, ``make hold-groups``: top 941 hold buffers, partition 3,688; not kept
+     - +104.0 ps (flat)
+     - 0
+     - +6.3 ps (flat)
+     -
+     -
+     -
+   * - R26
+     - clean clone of 269b9e8
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 28 min 12 s, beside R24 and R27
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R28
+     - clean clone of 269b9e8 with the top's input hold margin in layout at 10 ps (was 25)
+     - both
+     - layout, ``make budgets``, flat timing, ``make hold-groups``: top 1,125 hold buffers; not kept
+     - +109.2 ps (flat)
+     - 0
+     - +2.6 ps (flat)
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -358,6 +468,7 @@ Records of the runs that decided something:
 - R11 to R14 ``r11-derived-budgets.rst``
 - R15 and R16 ``r15-top-hold-buffers.rst``
 - R17 and R19 ``r17-eco.rst``
-- R18 ``r15-top-hold-buffers.rst`` (its layout is R15's) and the table in ``README.md``
+- R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
+- R21 to R28 ``r21-budget-view.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
