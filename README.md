@@ -6,7 +6,7 @@ ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in ei
 
 ![ispm_partition, routed in R24, drawn by `make pictures`](doc/images/ispm_partition.png)
 
-The frozen database and the ECO database are signed off at both levels from one clean `make signoff` (R24: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top), with flat timing, the budgets and every own check passing. The top is now laid out against the partition's budgets, and the partition's budgets are the tighter figures derived from the top. Release 1.0 is still the ECO database of R19 (below); the release runs were not repeated on R24. See Status for what stays open.
+The frozen database and the ECO database are signed off at both levels from a clean `make signoff` (R24: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top; two of its steps ran again, see below), with flat timing, the budgets and every own check passing. The top is now laid out against the partition's budgets, and the partition's budgets are the tighter figures derived from the top. Release 1.0 is still the ECO database of R19 (below); the release runs were not repeated on R24. See Status for what stays open.
 
 ## Targets and results
 
