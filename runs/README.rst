@@ -446,6 +446,36 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R27
+     - clean clone of 269b9e8 (``make signoff``, 2 h 40 min, exit 0)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed)
+     - +97.4 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 / 0
+     - 2,431 um2
+   * - R27
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 1,081 hold buffers
+     - +105.2 ps
+     - 0
+     - +5.8 ps
+     -
+     - 0 / 0
+     - 2,359 um2
+   * - R27
+     - as above
+     - both, flat
+     - own checks on both databases, all passed (measure: 0 misses on each)
+     - +98.4 ps
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
    * - R28
      - clean clone of 269b9e8 with the top's input hold margin in layout at 10 ps (was 25)
      - both

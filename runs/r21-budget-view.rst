@@ -104,15 +104,17 @@ The ECO on a new partition
 
 The new partition's netlist differs from R18's, and the scripted ECO (``flow/eco``) on it gave a netlist that the equivalence check refuted: the new age registers' next states, and through them the bank's SRAM write enable, differed from the patched RTL's. The patch had fed its copy of the age logic's cone from a database net whose random simulation word equalled the block reset's, but which differs from it when a 16-bit compare of a redirect target against the bank base matches, which 4,096 random patterns never hit. Commit ad3726e makes a database net stand for a new net only if its sources (ports, registers, macro outputs) lie among the new net's, and patches every cut point instead of leaving out those that random simulation found redundant. The ECO then passed the equivalence check and sign-off's ``equiv`` and ``rtl`` groups: 10 new registers, 10 of 10 cut points, 50 gates copied.
 
-R22 and R24: clean ``make signoff``
------------------------------------
+R22, R24 and R27: clean ``make signoff``
+----------------------------------------
 
-Both ran on a replacement machine, each in a clean clone with an empty ``build/``, and built every result from the committed files. R22 and R24 have the hold buffers of R21f (partition 2,186 and 1,466, top 981 and 100), and R24's top database is byte-identical to R22's (``6_final.odb`` compared).
+All three ran on a replacement machine, each in a clean clone with an empty ``build/``, and built every result from the committed files. R22 and R24 have the hold buffers of R21f (partition 2,186 and 1,466, top 981 and 100), and R24's top database is byte-identical to R22's (``6_final.odb`` compared).
 
 - R22: clean clone of 6c81d3b (design files of 512d522), ``make signoff``, 2 h 49 min, exit 2. All four sign-off runs gave SIGNOFF PASS. Two own steps failed, and neither on the design: ``scan-shift`` (frozen and ECO) stopped in the chain tracer at a pair of clock inverters (``CKINVDCx20``) that the top's timing repair had put on chain 7, which the tracer did not take for inverters (fixed in c2baa85); and ``measure`` on the ECO database asked make for a budget view that the ECO partition does not have (fixed in 269b9e8, after which the same measurement on R22's databases gave 0 misses).
 - R24: clean clone of c2baa85, ``make signoff``. Its frozen top's sign-off run was killed by the kernel for lack of memory, since four top sign-off runs (two of them R22's) were running at once on 47 GB; it was run again alone in the same clone with the same command (``make signoff-top``). The ECO database's measurement was run again at 269b9e8, as in R22. All four sign-off runs gave SIGNOFF PASS with the figures of R22, field for field in their reports, and every own check passed on both databases (``measure``: 0 misses on each). ``runs/signoff.csv`` is R24's ``--record``.
 
-Sign-off figures (R22; R24 gave the same):
+- R27: clean clone of 269b9e8 (the design files of R24; the make rule fixed), ``make signoff``, 2 h 40 min, exit 0, beside CI run R26 and R24's last step: all four sign-off runs gave SIGNOFF PASS and every own check passed on both databases, with R24's figures field for field and the same ``runs/signoff.csv``. This is the one uninterrupted clean run of the result.
+
+Sign-off figures (R22; R24 and R27 gave the same):
 
 .. code-block:: text
 

@@ -6,13 +6,13 @@ ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in ei
 
 ![ispm_partition, routed in R24, drawn by `make pictures`](doc/images/ispm_partition.png)
 
-The frozen database and the ECO database are signed off at both levels from a clean `make signoff` (R24: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top; two of its steps ran again, see below), with flat timing, the budgets and every own check passing. The top is now laid out against the partition's budgets, and the partition's budgets are the tighter figures derived from the top. Release 1.0 is still the ECO database of R19 (below); the release runs were not repeated on R24. See Status for what stays open.
+The frozen database and the ECO database are signed off at both levels from a clean `make signoff` (R27, commit `269b9e8`, exit 0: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top, with the figures of R24), with flat timing, the budgets and every own check passing. The top is now laid out against the partition's budgets, and the partition's budgets are the tighter figures derived from the top. Release 1.0 is still the ECO database of R19 (below); the release runs were not repeated on R24. See Status for what stays open.
 
 ## Targets and results
 
-Every figure comes from the run named beside it. Run records are in `runs/`. `R24` is both levels, the ECO on the partition's database and every sign-off run and own check, built by `make signoff` on a clean clone of commit `c2baa85` (RTL frozen at `7f79074`, the ECO in `eco/ispm_eco.patch`). Two steps of it ran again in the same clone: the frozen top's sign-off run, which the kernel killed for lack of memory while another clean run's were running beside it, and the ECO database's measurements, after the make rule fix of `269b9e8` (`runs/r21-budget-view.rst`). R22, a clean run of `6c81d3b` with the same design files, gave the same layouts and sign-off figures. R18 and R19 are the previous clean runs, before the budget view.
+Every figure comes from the run named beside it. Run records are in `runs/`. `R24` is both levels, the ECO on the partition's database and every sign-off run and own check, built by `make signoff` on a clean clone of commit `c2baa85` (RTL frozen at `7f79074`, the ECO in `eco/ispm_eco.patch`). Two steps of it ran again in the same clone: the frozen top's sign-off run, which the kernel killed for lack of memory while another clean run's were running beside it, and the ECO database's measurements, after the make rule fix of `269b9e8` (`runs/r21-budget-view.rst`). R27, one uninterrupted `make signoff` on a clean clone of `269b9e8` (2 h 40 min, exit 0), gave SIGNOFF PASS at all four configurations and every own check, with the same figures as R24 field for field in the sign-off reports and the same `runs/signoff.csv`. R22, a clean run of `6c81d3b` with the same design files, gave the same layouts and sign-off figures. R18 and R19 are the previous clean runs, before the budget view.
 
-| target | specification | frozen (R24) | ECO (R24) |
+| target | specification | frozen (R24, R27) | ECO (R24, R27) |
 |---|---|---|---|
 | bundles per cycle, eight cores on distinct banks | 8.0 | 8.0 | 8.0 |
 | bundles per cycle from loop buffers, lowest core | 1.0 | 1.0 | 1.0 |
@@ -60,7 +60,7 @@ Release 1.0 is the ECO database of R19: the frozen RTL of `7f79074` with `eco/is
 
 ## Status
 
-Both databases, frozen and ECO, are signed off at both levels by R24 (SIGNOFF PASS: partition 28 passed, ECO partition 29, top 29, ECO top 30), and flat timing in both modes at SS and FF, `make budgets`, scan shift, the reset check, the floorplan check and `make measure` (0 misses) passed on both. `signoff/pending` is empty.
+Both databases, frozen and ECO, are signed off at both levels by R24 and again by R27, one uninterrupted `make signoff` of `269b9e8` (SIGNOFF PASS: partition 28 passed, ECO partition 29, top 29, ECO top 30), and flat timing in both modes at SS and FF, `make budgets`, scan shift, the reset check, the floorplan check and `make measure` (0 misses) passed on both. `signoff/pending` is empty.
 
 Changes since R18 (`runs/r21-budget-view.rst`):
 
@@ -78,7 +78,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- R24 is one `make signoff`, but two of its steps ran again (see above), and the release runs were not repeated on it. The integration notes (`doc/integration.rst`) give figures of R13's hand-off build and were not refreshed.
+- The release runs were not repeated on R24 or R27. The integration notes (`doc/integration.rst`) give figures of R13's hand-off build and were not refreshed.
 
 ## Using it
 
