@@ -138,7 +138,7 @@ Against R13 and R18:
    * - figure
      - R13
      - R18
-     - R22 and R24
+     - R22, R24 and R27
    * - top hold buffers, after the tree / at global route / total
      - 411 / 2,740 / 3,151
      - 1,056 / 269 / 1,325
