@@ -127,6 +127,26 @@ hold-groups: $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	$(call hold_groups_session,$(PARTITION_RESULTS),ispm_partition)
 	$(call hold_groups_session,$(TOP_RESULTS),ispm_top)
 
+# How many of each level's hold buffers the sign-off hold checks need, in
+# both modes at FF, the top with the partition's real view: an estimate from
+# each buffer's worst path (scripts/hold_need.tcl), with no slack in hand and
+# with the 10 ps that the layout keeps. The top's buffers are read once more
+# in flat timing, whose budgets count from the mean clock arrival over both
+# levels.
+HOLD_NEED_OUT = $(CHECKS_BUILD)/hold_need
+hold_need_session = SIGNOFF_MODE=func TIMING_CORNER=BC HOLD_NEED_MARGIN=$(3) \
+  HOLD_GROUPS_FILE=$(HOLD_GROUPS_OUT)/$(1).txt HOLD_NEED_OUT=$(HOLD_NEED_OUT)/$(4)_$(3).txt $(2) \
+  $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/hold_need.tcl > $(HOLD_NEED_OUT)/$(4)_$(3).log 2>&1 \
+  || { tail -n 20 $(HOLD_NEED_OUT)/$(4)_$(3).log; exit 1; }; echo $(4):; cat $(HOLD_NEED_OUT)/$(4)_$(3).txt
+
+.PHONY: hold-need
+hold-need: hold-groups
+	mkdir -p $(HOLD_NEED_OUT)
+	$(foreach margin,0 10, \
+	  $(call hold_need_session,ispm_partition,TIMING_LIBS="$(call timing_libs,BC,FF)" $(partition_level),$(margin),partition) && \
+	  $(call hold_need_session,ispm_top,TIMING_LIBS="$(call timing_libs,BC,FF) $(PARTITION_VIEWS)/ispm_partition_BC.lib" $(top_with_views),$(margin),top) && \
+	  $(call hold_need_session,ispm_top,TIMING_LIBS="$(call timing_libs,BC,FF)" $(flat_levels),$(margin),top_flat) &&) true
+
 # The top's share of each crossing at the partition's pins, against the
 # budgets in the partition's constraints, at both corners. The partition's
 # own session gives its mean insertion delay first.

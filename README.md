@@ -90,6 +90,7 @@ Open, with their reasons:
 | `make signoff` | both levels from a clean checkout to GDS, the ECO on the partition's database, the four recording sign-off runs and the own checks on the frozen and the ECO database |
 | `make release` | the release bars on the ECO database, after `make signoff` |
 | `make hold-groups` | each level's hold buffers by the endpoints that they delay, after `make signoff` |
+| `make hold-need` | an estimate of how many of each level's hold buffers the sign-off hold checks need, at FF in both modes, with 0 and 10 ps in hand, and of the top's in flat timing, after `make signoff` |
 | `make eco-partition` | the ECO alone: the patched copy of the sources in `build/eco_src`, its synthesis and the scripted stage on the routed partition |
 | `make handoff` | the hand-off under `build/handoff`, from the ECO database: block GDS, LEF and Liberty at SS, TT and FF; partition LEF and Liberty; netlists, SPEF per corner and SDC per mode of both levels; the partition budgets against the top's shares; the block's Liberty against its sign-off; the ECO's record |
 
