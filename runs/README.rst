@@ -486,6 +486,56 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R29
+     - R27's partition (measure); trials E1 to E9 on clean clones of 1bf05e2
+     - both
+     - the partition's output hold read by both timers; layout, ``make budgets``, flat timing and ``make hold-groups`` for each trial (table in the record); E2 taken
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R30
+     - clean clone of 82482d7 (``make signoff``, 2 h 36 min, exit 0)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed); 3,692 hold buffers
+     - +95.7 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0 / 0
+     - 2,430 um2
+   * - R30
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 891 hold buffers
+     - +116.6 ps
+     - 0
+     - +2.4 ps
+     -
+     - 0 / 0
+     - 2,384 um2
+   * - R30
+     - as above
+     - both, flat
+     - own checks on both databases, all passed (measure: 0 misses on each)
+     - +119.3 ps
+     - 0
+     - +2.2 ps
+     -
+     -
+     -
+   * - R31
+     - clean clone of 82482d7
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 23 min 40 s, beside R30
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -499,6 +549,7 @@ Records of the runs that decided something:
 - R15 and R16 ``r15-top-hold-buffers.rst``
 - R17 and R19 ``r17-eco.rst``
 - R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
-- R21 to R28 ``r21-budget-view.rst`` and the table in ``README.md``
+- R21 to R28 ``r21-budget-view.rst``
+- R29 and R30 ``r29-output-hold.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
