@@ -30,7 +30,7 @@ With that, the crossbar and credit outputs take a ``-min`` of -35 ps: the partit
 R29: trials
 -----------
 
-Clean clones of 1bf05e2 with the changes named, each built from synthesis to the routed top (``make partition-abstract top-final``), then ``make hold-groups``, ``make budgets`` and ``make flat-timing``; no sign-off run. Hold buffers are after the tree plus at global route.
+Clean clones of 1bf05e2 with the changes named (E9 and E10: of 82482d7), each built from synthesis to the routed top (``make partition-abstract top-final``), then ``make hold-groups``, ``make budgets`` and ``make flat-timing``; no sign-off run. Hold buffers are after the tree plus at global route.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,11 @@ Clean clones of 1bf05e2 with the changes named, each built from synthesis to the
      - 781 (708 + 73); stations 25
      - 3,692 (as E2)
      - fetch inputs' early share -32.3 ps at WC against -25: fail; flat pass
+   * - E10
+     - E9, and the top's layout holds the fetch inputs 10 ps past its mean clock edge
+     - 963 (713 + 250); stations 22, fill decoder 722, fetch inputs 62
+     - 3,692 (as E2)
+     - fetch inputs' early share -26.7 ps against -25: fail; flat pass
 
 What they showed:
 
@@ -77,7 +82,7 @@ What they showed:
 - The partition's router still pads the outputs: 355 to 369 buffers on the output paths in E1 to E4, against 17 in R27. At global route ``rsp_out_data[127]`` met the 10 ps margin by 12.5 ps (22.5 ps of slack in the layout's reading) before the repair, and left it with three buffers and 55.4 ps. The router's repair pads ends that meet the margin narrowly whenever its margin is 0 or more (R15 found the same at the top). The partition's total does not grow, because the padding takes the place of padding elsewhere in that repair.
 - Where the trials differ only in the partition's layout (E1 against E3, E2 against E4), the top's count moves by 180 to 310 buffers: a new partition moves the top's layout. One trial per setting is a weak measure; E2's setting was taken because it is also the better-founded one, and R30 repeats it exactly.
 - A hold margin kept in the constraints, with the repair mending only what misses (E5 to E7), gave more buffers at both levels: the partition's repair after the tree stopped at its cap with ends still 49 ps short, and the fetch inputs into the partitions failed flat timing. Not kept.
-- E9 takes the station buffers away (25 left): laid out against the partition's real early clock-to-output, the top needs none there, and ``make budgets`` still holds it to the -35 ps promise at the crossbar outputs (early shares +25.6, -7.9 and +5.2 ps). It fails on another class: the fetch inputs' early share at WC, -32.3 ps against -25 (-17.4 ps at FF), where the top's layout timer, against the budget view on the final wires, also reads a miss at WC (-2.7 ps at ``u_partition0/fetch_redirect_target[21]``; +4.8 ps at FF): the top's repair at global route mends only ends that miss, and the final wires moved them. ``make budgets`` counts an input's early share from the partition's mean clock arrival, where the partition's constraints, as sign-off reads them, count from the reference register's early arrival, about 5% of the insertion delay earlier (13 ps at WC); E2's layout, which R30 repeats, has -12.7 ps there. Not kept; it is the next step, once the two readings of the fetch inputs' hold agree.
+- E9 takes the station buffers away (25 left): laid out against the partition's real early clock-to-output, the top needs none there, and ``make budgets`` still holds it to the -35 ps promise at the crossbar outputs (early shares +25.6, -7.9 and +5.2 ps). It fails on another class: the fetch inputs' early share at WC, -32.3 ps against -25 (-17.4 ps at FF), where the top's layout timer, against the budget view on the final wires, also reads a miss at WC (-2.7 ps at ``u_partition0/fetch_redirect_target[21]``; +4.8 ps at FF): the top's repair at global route mends only ends that miss, and the final wires moved them. ``make budgets`` counts an input's early share from the partition's mean clock arrival, where the partition's constraints, as sign-off reads them, count from the reference register's early arrival, about 5% of the insertion delay earlier (13 ps at WC); E2's layout, which R30 repeats, has -12.7 ps there. Not kept; it is the next step, once the two readings of the fetch inputs' hold agree. E10 held the fetch inputs 10 ps past the top's mean clock edge in layout: the early share rose only to -26.7 ps, the fill decoder's buffers rose from 540 to 722 as the layout moved, and the top's total to 963. Not kept.
 
 R30: clean ``make signoff``
 ---------------------------
