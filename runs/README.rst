@@ -536,6 +536,16 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R32
+     - R30's clone, ``make release`` (ECO partition) and the ECO top's release run beside it
+     - ECO partition
+     - release bars: SIGNOFF PASS (30 passed, record compared); mutants 30 of 30, control 20 of 20
+     - +75.2 ps
+     - 0
+     - +5.3 ps
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -550,6 +560,6 @@ Records of the runs that decided something:
 - R17 and R19 ``r17-eco.rst``
 - R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
 - R21 to R28 ``r21-budget-view.rst``
-- R29 and R30 ``r29-output-hold.rst`` and the table in ``README.md``
+- R29, R30 and R32 ``r29-output-hold.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

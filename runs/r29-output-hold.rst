@@ -207,6 +207,11 @@ Each remaining group of the top:
 
 In the partition, 2,127 of the 2,133 scan-hop buffers are needed with 10 ps in hand but only 308 with none: the hops between registers behind different clock gates sit between 0 and 10 ps of hold without them, and the partition keeps 10 ps because flat timing reads its hold a few ps worse than the partition alone. Its repair after the tree stops at about 2,188 buffers in every run, and the rest is inserted at global route.
 
+R32: release bars on R30's ECO database
+---------------------------------------
+
+``make release`` in R30's clone, after R30: the ECO partition's run with the release bars gave SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), its record compared with R30's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top's release run ran beside it in the same clone (``signoff run signoff/ispm_top_eco.toml --release``, its own output folder), and ``make release`` was stopped before it started its own copy of that run.
+
 The top's worst setup path
 --------------------------
 

@@ -37,7 +37,7 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R3
 | scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | pass, 2,084 flops in chain 0 |
 | no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
 | mutants caught, top bench | | 29 of 30 (one proved equivalent), control 20 of 20 | the same |
-| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R19) |
+| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R32, on R30's ECO partition) |
 | sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included) |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, `[frozen]`, levels and the fill-wait goal included) |
 | CI on a clean clone with an empty HOME | passes, about 20 minutes | 13 of 13 steps, 23 min 40 s (R31, commit `82482d7`, beside R30); 28 min 12 s at `269b9e8` (R26) | |
@@ -77,7 +77,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- The release runs were not repeated after R19. The integration notes (`doc/integration.rst`) give figures of R13's hand-off build and were not refreshed.
+- The release bars ran again on R30's ECO partition (R32: `signoff run --release`, SIGNOFF PASS, 30 passed, record compared, mutants 30 of 30 and 20 of 20 with the top bench alone); the ECO top's release run was started beside it and its result is given below if it ended before this commit. No release was made from R30. The integration notes (`doc/integration.rst`) give figures of R13's hand-off build and were not refreshed.
 
 ## Using it
 
