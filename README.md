@@ -77,7 +77,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- The release bars ran again on R30's ECO partition (R32: `signoff run --release`, SIGNOFF PASS, 30 passed, record compared, mutants 30 of 30 and 20 of 20 with the top bench alone); the ECO top's release run was started beside it and its result is given below if it ended before this commit. No release was made from R30. The integration notes (`doc/integration.rst`) give figures of R13's hand-off build and were not refreshed.
+- The release bars ran again on R30's ECO partition (R32: `signoff run --release`, SIGNOFF PASS, 30 passed, record compared, mutants 30 of 30 and 20 of 20 with the top bench alone); the ECO top's release run was started beside it and its result is given below if it ended before this commit. No release was made from R30. The integration notes (`doc/integration.rst`) now give the figures of R33, `make handoff` on R30's ECO database.
 
 ## Using it
 
