@@ -547,7 +547,7 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
    * - R33
-     - R30's databases (a copy), ``make handoff HANDOFF_SOURCES=`` at d06ac11
+     - R30's databases (a copy), ``make handoff HANDOFF_SOURCES=`` at 63e1013
      - hand-off of the ECO database
      - views, SPEF, SDC, budgets and the model against sign-off written; exit 0; the integration notes' figures
      -
