@@ -201,7 +201,7 @@ Hold buffers and what sign-off needs
 Each remaining group of the top:
 
 - Fill decoder inputs (540): the fill port's inputs, held in layout 25 ps past the top's mean clock edge because flat timing counts the port budgets from the mean over both levels, about 23 ps earlier. Flat timing with 10 ps in hand needs about 434 of them; the rest come from the repair after the tree, which pads ends that meet its margin narrowly.
-- Request stations (213): not needed by sign-off, even with 10 ps in hand. They keep the crossbar outputs' promise of -35 ps as the budget view states it; ``make budgets`` reads 56 ps or more of room against that promise at every ``req_out`` pin (early share +21.3 ps against -35), so the budget view, which sets the partition's early clock-to-output from its own slack at each port, is earlier than the promise as ``make budgets`` counts it. One path read through: ``req_out_index[6]`` of ``u_partition2`` to ``station_index[24]`` (E4), five hold buffers where, on the budget view after the tree, two or three met the 10 ps margin. Part of the gap is where the promise counts from: the partition's layout constraints, whose slacks set the budget view, count it from the early share of the mean clock arrival, 5% of the insertion delay before the mean from which ``make budgets`` counts (7 ps at FF); the rest was not traced. E9 lays the top out against the real early clock-to-output instead and needs 25.
+- Request stations (213): not needed by sign-off, even with 10 ps in hand. They keep the crossbar outputs' promise of -35 ps as the budget view states it; ``make budgets`` reads 56 ps or more of room against that promise at every ``req_out`` pin (early share +21.3 ps against -35), so the budget view, which sets the partition's early clock-to-output from its own slack at each port, is earlier than the promise as ``make budgets`` counts it. One path read through: ``req_out_index[6]`` of ``u_partition2`` to ``station_index[24]`` (E4), five hold buffers where, on the budget view after the tree, two or three met the 10 ps margin. Part of the gap is where the promise counts from: the partition's layout constraints, whose slacks set the budget view, count it from the early share of the mean clock arrival, 5% of the insertion delay before the mean from which ``make budgets`` counts (7 ps at FF; at ``req_out_index[6]`` the budget view moves the real early clock-to-output by the partition's 44.2 ps of hold slack there). Another part is the estimate after the tree: on that path the repair's placement estimate put the station's clock at 354.2 ps and the partition's clock pin at 158.6 ps, where the final wires give 326.2 and 143.4 ps, 13 ps less skew against the hold; the repair then met its 10 ps margin on the estimate and padded past it. The rest was not traced. E9 lays the top out against the real early clock-to-output instead and needs 25.
 - Scan hops (122): the top's own chain hops. 24 are needed at 0 ps, 112 with 10 ps in hand; the worst top hold path in sign-off is such a hop (+2.4 ps).
 - Reset pipeline (7), from the reset port, needed as the fill port's are; ``scan_en`` (1) is held constant by both sign-off modes and not needed.
 
