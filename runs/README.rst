@@ -538,11 +538,11 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
    * - R32
      - R30's clone, ``make release`` (ECO partition) and the ECO top's release run beside it
-     - ECO partition
-     - release bars: SIGNOFF PASS (30 passed, record compared); mutants 30 of 30, control 20 of 20
-     - +75.2 ps
+     - ECO partition and ECO top
+     - release bars: SIGNOFF PASS (30 and 31 passed, records compared); mutants 30 of 30, control 20 of 20
+     - +75.2 / +116.6 ps
      - 0
-     - +5.3 ps
+     - +5.3 / +2.4 ps
      -
      -
      -

@@ -46,7 +46,7 @@ The partition is far below the requirements' estimate even at the deepest loop b
 
 ## Release 1.0
 
-Release 1.0 is the ECO database of R19: the frozen RTL of `7f79074` with `eco/ispm_eco.patch`, the partition after the scripted ECO in all eight places, and the top's signed-off database with the ECO partition's GDS merged in. It is built from commit `399bd43` (with the make targets of `433b18b`; later commits up to `97e98ef` change records, documents and one ECO make rule), and `make handoff` at those commits writes it: the block's GDS, LEF and Liberty at SS, TT and FF; the partition's LEF and Liberty; the netlists, SPEF per corner and SDC per mode of both levels; the partition's budgets against the top's shares; the block's Liberty against its sign-off; and the ECO's record (`runs/r17-eco.rst`). From `512d522` on, the top is laid out against the partition's budget view under tighter partition budgets, so `make handoff` on the current commit writes R30's databases, which have passed the recording sign-off runs but not the release runs; no release was made from them.
+Release 1.0 is the ECO database of R19: the frozen RTL of `7f79074` with `eco/ispm_eco.patch`, the partition after the scripted ECO in all eight places, and the top's signed-off database with the ECO partition's GDS merged in. It is built from commit `399bd43` (with the make targets of `433b18b`; later commits up to `97e98ef` change records, documents and one ECO make rule), and `make handoff` at those commits writes it: the block's GDS, LEF and Liberty at SS, TT and FF; the partition's LEF and Liberty; the netlists, SPEF per corner and SDC per mode of both levels; the partition's budgets against the top's shares; the block's Liberty against its sign-off; and the ECO's record (`runs/r17-eco.rst`). From `512d522` on, the top is laid out against the partition's budget view under tighter partition budgets, so `make handoff` on the current commit writes R30's databases, which have passed the recording sign-off runs and the release bars (R32) but were not released.
 
 | check on the ECO database | result | run |
 |---|---|---|
@@ -77,7 +77,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- The release bars ran again on R30's ECO partition (R32: `signoff run --release`, SIGNOFF PASS, 30 passed, record compared, mutants 30 of 30 and 20 of 20 with the top bench alone); the ECO top's release run was started beside it and its result is given below if it ended before this commit. No release was made from R30. The integration notes (`doc/integration.rst`) now give the figures of R33, `make handoff` on R30's ECO database.
+- The release bars ran again on R30's ECO database (R32, `signoff run --release`): the ECO partition SIGNOFF PASS, 30 passed, and the ECO top SIGNOFF PASS, 31 passed, both with their records compared with R30's (mutants 30 of 30 and 20 of 20 with the top bench alone). No release was made from R30: Release 1.0 stays R19's database. The integration notes (`doc/integration.rst`) now give the figures of R33, `make handoff` on R30's ECO database.
 
 ## Using it
 
