@@ -210,7 +210,7 @@ In the partition, 2,127 of the 2,133 scan-hop buffers are needed with 10 ps in h
 R32: release bars on R30's ECO database
 ---------------------------------------
 
-``make release`` in R30's clone, after R30: the ECO partition's run with the release bars gave SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), its record compared with R30's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top's release run ran beside it in the same clone (``signoff run signoff/ispm_top_eco.toml --release``, its own output folder; 1 h 54 min), and ``make release`` was stopped before it started its own copy of that run: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), record compared with R30's (20 of 20 items).
+``make release`` in R30's clone, after R30: the ECO partition's run with the release bars gave SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), its record compared with R30's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top's release run ran beside it in the same clone (``signoff run signoff/ispm_top_eco.toml --release``, its own output folder; 1 h 53 min), and ``make release`` was stopped before it started its own copy of that run: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), record compared with R30's (20 of 20 items).
 
 The top's worst setup path
 --------------------------
