@@ -149,7 +149,9 @@ hold-need: hold-groups
 
 # The top's share of each crossing at the partition's pins, against the
 # budgets in the partition's constraints, at both corners. The partition's
-# own session gives its mean insertion delay first.
+# own session gives its mean insertion delay first, and the early arrival at
+# the register from which its constraints count the budgets, from which the
+# early shares count.
 BUDGETS_OUT = $(CHECKS_BUILD)/budgets
 top_with_views = TIMING_NETLISTS=$(TOP_RESULTS)/6_final.v TIMING_TOP=ispm_top TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
   TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_top.sdc
@@ -165,6 +167,7 @@ budgets: $(FLAT_INPUTS) $(PARTITION_VIEWS)/ispm_partition_WC.lib $(PARTITION_VIE
 	  SIGNOFF_MODE=func TIMING_CORNER=$(corner) \
 	    TIMING_LIBS="$(call timing_libs,$(corner),$(call kit_corner,$(corner))) $(PARTITION_VIEWS)/ispm_partition_$(corner).lib" \
 	    $(top_with_views) BUDGET_INSERTION="$$(sed -n 's/^mean_all //p' $(BUDGETS_OUT)/clocks_partition_$(corner).txt)" \
+	    BUDGET_INSERTION_EARLY="$$(sed -n 's/^reference_early //p' $(BUDGETS_OUT)/clocks_partition_$(corner).txt)" \
 	    BUDGET_OUT=$(BUDGETS_OUT)/shares_$(corner).txt \
 	    $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/crossbar_budgets.tcl \
 	    > $(BUDGETS_OUT)/shares_$(corner).log 2>&1 &&) true

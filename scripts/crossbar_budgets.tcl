@@ -6,24 +6,34 @@
 # the pin's late required time to the next edge at that mean, less the setup
 # uncertainty, which the partition's own constraints apply again. These are
 # the figures that the partition's set_input_delay -max and set_output_delay
-# -max stand for. The early side gives the figures that -min stands for:
-# the early arrival less the mean at an input, and the mean plus the hold
-# uncertainty less the early required time at an output.
+# -max stand for. The early side gives the figures that -min stands for,
+# counted from the early point below: the early arrival less that point at an
+# input, and that point plus the hold uncertainty less the early required
+# time at an output.
 #
 # The mean inside a partition is the arrival at its clock pin plus the mean
 # insertion delay of its registers, BUDGET_INSERTION (ps, from the partition's
-# own session at the same corner).
+# own session at the same corner). The early shares count instead from the
+# clock pin plus BUDGET_INSERTION_EARLY, the early arrival at the register
+# from which the partition's constraints count the budgets (at_mean_arrival):
+# sign-off reads a -min budget from there, so that is what the partition's
+# own sign-off holds it to. It lies about 5% of the insertion delay ahead of
+# the mean. The late shares keep counting from the mean, ahead of the late
+# arrival from which sign-off reads a -max budget.
 source [file join [file dirname [info script]] read_levels.tcl]
 
-foreach name {BUDGET_OUT BUDGET_INSERTION} {
+foreach name {BUDGET_OUT BUDGET_INSERTION BUDGET_INSERTION_EARLY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
 }
 set corner $::env(TIMING_CORNER)
 set insertion $::env(BUDGET_INSERTION)
-if {![string is double -strict $insertion]} {
-  error "BUDGET_INSERTION is not a number: $insertion"
+set insertion_early $::env(BUDGET_INSERTION_EARLY)
+foreach {name value} [list BUDGET_INSERTION $insertion BUDGET_INSERTION_EARLY $insertion_early] {
+  if {![string is double -strict $value]} {
+    error "$name is not a number: $value"
+  }
 }
 
 # pin classes as the partition's constraints name them
@@ -113,10 +123,12 @@ proc clock_pin_arrival {instance} {
 }
 
 set out [open $::env(BUDGET_OUT) w]
-puts $out "# corner $corner, period $period ps, partition insertion $insertion ps"
+puts $out "# corner $corner, period $period ps, partition insertion $insertion ps, early $insertion_early ps"
 puts $out "# instance class pin late_share early_share"
 foreach instance $block_instances {
-  set mean [expr {[clock_pin_arrival $instance] + $insertion}]
+  set pin_arrival [clock_pin_arrival $instance]
+  set mean [expr {$pin_arrival + $insertion}]
+  set early_reference [expr {$pin_arrival + $insertion_early}]
   foreach {class direction patterns} $classes {
     set pins {}
     foreach pattern $patterns {
@@ -132,13 +144,13 @@ foreach instance $block_instances {
       if {$direction eq "input"} {
         lassign [clock_line report_arrival $pin] re rl fe fl
         set late [expr {max($rl, $fl) - $mean}]
-        set early [expr {min($re, $fe) - $mean}]
+        set early [expr {min($re, $fe) - $early_reference}]
       } else {
         # late required: the least of rise and fall; early: the greatest
         with_output_to_variable text {report_required -digits 3 $pin}
         lassign [required_pair $text [get_full_name $pin]] early_required late_required
         set late [expr {$period + $mean - $late_required - $setup_uncertainty}]
-        set early [expr {$mean + $hold_uncertainty - $early_required}]
+        set early [expr {$early_reference + $hold_uncertainty - $early_required}]
       }
       puts $out [format "%s %s %s %.1f %.1f" $instance $class [get_full_name $pin] $late $early]
     }

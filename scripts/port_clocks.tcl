@@ -81,12 +81,30 @@ foreach name $port_registers {
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set reference [mean_clock_arrival clk]
 
+# The register from whose clock arrival the constraints count the port
+# budgets (at_mean_arrival), and its early and late arrival of the rising
+# edge: sign-off reads a -min budget from the early arrival and a -max budget
+# from the late one.
+set outside [at_mean_arrival clk]
+set reference_at [lsearch -exact $outside -reference_pin]
+if {$reference_at < 0} {
+  error "at_mean_arrival gave no reference register: $outside"
+}
+set reference_pin [lindex $outside [expr {$reference_at + 1}]]
+with_output_to_variable text {report_arrival -digits 3 $reference_pin}
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> reference_early reference_late]} {
+  error "[get_full_name $reference_pin] has no rising clock arrival"
+}
+
 set out [open $::env(CLOCKS_OUT) w]
 puts $out "level $::env(TIMING_TOP)"
 puts $out "corner $::env(TIMING_CORNER)"
 puts $out [format "period %.1f" [get_property [get_clocks clk] period]]
 puts $out "registers [dict size $registers]"
 puts $out [format "mean_all %.1f" $reference]
+puts $out "reference_pin [get_full_name $reference_pin]"
+puts $out [format "reference_early %.1f" $reference_early]
+puts $out [format "reference_late %.1f" $reference_late]
 puts $out "port_registers [llength $times]"
 puts $out [format "mean_ports %.1f" $mean]
 puts $out [format "earliest %.1f" [tcl::mathfunc::min {*}$times]]
