@@ -67,11 +67,17 @@ if {$mode eq "none" && [llength $outside] > 2} {
 # partition's timing views in all eight places (the make target budgets,
 # scripts/crossbar_budgets.tcl): the worst late share plus 25 ps, rounded up
 # to 25 ps, and the worst early share less 10 ps, rounded down to 25 ps and
-# never above zero. The -max figures were derived again from the top whose
-# repair no longer pads met hold paths (run R15); the -min figures are those
-# of run R12, but for the crossbar and credit outputs: -35 (run R29), by
-# which the partition promises the top to hold them 35 ps longer than a -min
-# of 0 asks. Their output registers held them 51 ps or more longer in
+# never above zero. The early shares count from the early clock arrival at
+# the reference register, from which sign-off reads these -min figures. The
+# -max figures were derived again from the top whose repair no longer pads
+# met hold paths (run R15); the -min figures are those of run R12, but for
+# the fetch outputs and for the crossbar and credit outputs. The fetch
+# outputs' -40 is set, not derived: counted from that arrival, their worst
+# early share was -33.4 ps on run R30's top and -22.0 to -33.5 ps in the
+# trials of run R34, and the rule's -50 cost each partition about 150 more
+# hold buffers on these outputs (trial E11). The crossbar and credit
+# outputs' -35 (run R29) is set as well: the partition promises the top to
+# hold them 35 ps longer than a -min of 0 asks. Their output registers held them 51 ps or more longer in
 # sign-off at FF (run R27), and the top takes the promise as credit. The top
 # is laid out against the partition's budget view, whose port arcs these
 # figures set, so its shares keep to them. The fetch budgets
@@ -83,7 +89,7 @@ if {$mode eq "none" && [llength $outside] > 2} {
 set share_max_fetch_in 550
 set share_min_fetch_in -25
 set share_max_fetch_out 450
-set share_min_fetch_out -25
+set share_min_fetch_out -40
 set share_max_rsp_out 775
 set share_min_rsp_out -35
 set share_max_rsp_in 325

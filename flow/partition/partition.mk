@@ -107,12 +107,15 @@ $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/5_route.odb
 # views for the top, one session for each corner, and the budget views that
 # the top is synthesized and laid out against: the slow and fast views with
 # each port's arcs moved by the partition's slack there (scripts/budget_view.py).
-# The fetch outputs keep their early clock-to-output: they run to the die's
-# ports, whose own hold constraint binds them there, and moved, they took the
-# top from about 1,100 hold buffers to 2,200 and more, most of them on the
-# fetch outputs, where the flow's timer is pessimistic about output hold (R21).
+# Every output keeps its early clock-to-output, so that the top holds the
+# outputs as the partition really drives them, and make budgets holds the top
+# to the -min promise of each. Moved, the fetch outputs took the top from
+# about 1,100 hold buffers to 2,200 and more (R21), and the crossbar and
+# credit outputs cost the request stations about 190 hold buffers that sign-off
+# does not need (R29, trial E9).
 PARTITION_VIEWS = $(PARTITION_BUILD)/views
-BUDGET_VIEW_OPTIONS = --hold-guard 0 --keep-early 'fetch_*'
+BUDGET_VIEW_OPTIONS = --hold-guard 0 --keep-early 'fetch_*' --keep-early 'rsp_out_*' --keep-early 'req_out_*' \
+  --keep-early fill_credit_return
 
 partition-abstract: partition-final
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION_BUILD)/abstract.sdc
