@@ -77,13 +77,18 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS = -repair_clock_nets -max_skew 30
 
 # Hold is repaired after the tree with 10 ps in hand, which covers the move
-# from the placement's wire estimate to the global routes. At global route the
-# repair mends only the ends that miss: with a margin of 0 or more, the
-# router's repair also pads every port and partition path that meets hold by
-# less than about 50 ps, which no sign-off check asks for (R13: about 2,570 of
-# the 2,740 buffers it added there).
+# from the placement's wire estimate to the final wires. At global route the
+# repair mends only the ends that miss by more than 30 ps. On the global
+# routes the timer reads the clock tree's deeper branches 20 to 30% slower
+# than the final wires (R34: a register ten levels down clocked at 385.3 ps
+# at FF there and at 323.0 ps extracted), so the smaller misses there are the
+# estimate's: with -0.1 ps the repair added 133 buffers at global route that
+# no sign-off check needs (trial E14), and with -30 none, while flat timing
+# and the top's sign-off slack passed (trial E15). With a margin of 0 or more
+# it also pads every port and partition path that meets hold by less than
+# about 50 ps (R13: about 2,570 of the 2,740 buffers it added there).
 export TOP_CTS_HOLD_MARGIN = 10
-export HOLD_SLACK_MARGIN = -0.1
+export HOLD_SLACK_MARGIN = -30
 
 # Hold repair spends setup slack down to this margin. With none, it stacked
 # the fill port's hold buffers ahead of the input buffers, which the decode
