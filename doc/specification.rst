@@ -485,11 +485,11 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      -
      - derived
 
-The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. The early shares count instead from the arrival at the clock pin plus the early clock arrival at the reference register, the register nearest the mean from whose clock arrival the partition's constraints count the budgets: sign-off reads a ``-min`` budget from that early arrival, so that is the promise that the partition's own sign-off holds. It lies 10.6 ps ahead of the mean at FF and 23.5 ps at SS in run R30's partition. Counted from the mean, as up to run R33, an input's early share read that much too low and an output's that much too high, which hid that the fetch outputs' early share on run R30's top, -33.4 ps at FF, lay under their ``-min`` of -25 ps as sign-off reads it. The late shares still count from the mean, which lies ahead of the late arrival from which sign-off reads a ``-max`` budget, so they err on the safe side. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top.
+The partition's budgets are the top's share of each crossing, derived from the routed top's timing, which the partition's constraints carry. ``make budgets`` reads the routed top at SS and at FF with the partition's timing view of that corner in all eight places. At each partition pin it takes the late and early arrival (inputs) or required time (outputs) and counts it from the mean clock arrival inside that partition, which is the arrival at its clock pin plus the partition's own mean insertion delay at that corner. The early shares count instead from the arrival at the clock pin plus the early clock arrival at the reference register, the register nearest the mean from whose clock arrival the partition's constraints count the budgets: sign-off reads a ``-min`` budget from that early arrival, so that is the promise that the partition's own sign-off holds. It lies 10.6 ps ahead of the mean at FF and 23.5 ps at SS in run R30's partition. Counted from the mean, as up to run R33, an input's early share read that much too low and an output's that much too high, which hid that the fetch outputs' early share on run R30's top, -33.4 ps at SS and -20.8 ps at FF, lay under their ``-min`` of -25 ps as sign-off reads it. The late shares still count from the mean, which lies ahead of the late arrival from which sign-off reads a ``-max`` budget, so they err on the safe side. An output's share is the rest of the period after the pin's required time, less the setup uncertainty that the partition applies again. A budget is the worst late share plus 25 ps, rounded up to 25 ps; the ``-min`` delay is the worst early share less 10 ps, rounded down to 25 ps and never above zero, so that the partition's hold checks take no credit from the top. The check fails where a share leaves its budget, and runs with the own checks after every layout of the top.
 
-The ``-max`` figures were derived from the routed top of run R15, whose flow repairs hold only where it is missed. The earlier figures (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) came from the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output carried six such hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack. The ``-min`` figures are unchanged since run R12, but for the fetch, crossbar and credit outputs. The fetch outputs' -40 ps (since run R35) is set, not derived: their early share, counted from the reference register's early arrival, was -33.4 ps on run R30's top and -22.0 to -33.5 ps in run R34's trials, and the rule's -50 ps cost each partition about 150 more hold buffers on these outputs (trial E11 of run R34). Up to run R28 the top held those as if they changed at the mean clock edge, although the partition holds them 51 to 73 ps longer in sign-off at FF, and the top carried about 430 hold buffers for it. Since run R29 their ``-min`` is -35 ps: the partition promises to hold them 35 ps longer than a ``-min`` of 0 asks, and the top takes that as credit. The figure is set, not derived: the derivation's rule keeps every ``-min`` at or below zero so that the partition takes no credit from the top, and this one gives credit the other way. The partition's layout constraints count the outputs' hold from the early mean clock arrival, as sign-off reads it: counted from the reference register, the layout's timer had read it 16 ps worse than sign-off, and a credit of 25 ps then cost each partition 129 buffers on those outputs (run R25). The run record of run R29 gives the cost and the gain in hold buffers at both levels.
+The ``-max`` figures were derived from the routed top of run R15, whose flow repairs hold only where it is missed. The earlier figures (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) came from the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output carried six such hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack. The ``-min`` figures are unchanged since run R12, but for the fetch, crossbar and credit outputs. The fetch outputs' -40 ps (since run R37) is set, not derived: their early share, counted from the reference register's early arrival, was -33.4 ps on run R30's top and -22.0 to -33.5 ps in run R34's trials, and the rule's -50 ps cost each partition about 150 more hold buffers on these outputs (trial E11 of run R34). Up to run R28 the top held those as if they changed at the mean clock edge, although the partition holds them 51 to 73 ps longer in sign-off at FF, and the top carried about 430 hold buffers for it. Since run R29 their ``-min`` is -35 ps: the partition promises to hold them 35 ps longer than a ``-min`` of 0 asks, and the top takes that as credit. The figure is set, not derived: the derivation's rule keeps every ``-min`` at or below zero so that the partition takes no credit from the top, and this one gives credit the other way. The partition's layout constraints count the outputs' hold from the early mean clock arrival, as sign-off reads it: counted from the reference register, the layout's timer had read it 16 ps worse than sign-off, and a credit of 25 ps then cost each partition 129 buffers on those outputs (run R25). The run record of run R29 gives the cost and the gain in hold buffers at both levels.
 
-The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R35, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R30 every share lies within its budget; the closest late share is the fetch outputs' 396.8 ps against 450, and the closest early shares are the fetch inputs' -12.7 ps and the fetch outputs' -10.2 ps against -25, and the request and return inputs' 16.3 and 16.5 ps against 0. The crossbar and credit outputs' early shares are 26.0, 21.3 and 6.9 ps against the promise of -35. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R37, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R30 every share lies within its budget; the closest late share is the fetch outputs' 396.8 ps against 450, and the closest early shares are the fetch inputs' -12.7 ps and the fetch outputs' -10.2 ps against -25, and the request and return inputs' 16.3 and 16.5 ps against 0. The crossbar and credit outputs' early shares are 26.0, 21.3 and 6.9 ps against the promise of -35. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~

@@ -556,6 +556,36 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R34
+     - R30's databases (``make budgets`` read again); trials E11 to E15 on clean clones of 331d03b
+     - both
+     - early shares counted from the reference register's early arrival; layout, ``make budgets``, flat timing, ``make hold-groups`` and ``make hold-need`` for each trial (table in the record); E15 taken
+     - +104.4 to +121.4 ps (flat)
+     -
+     - +4.3 to +6.8 ps (flat)
+     -
+     -
+     -
+   * - R35
+     - clean clone of 2e2ad3b (``make signoff``)
+     - both
+     - stopped after 28 minutes, in the partition's sign-off run, for R37
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R36
+     - clean clone of 2e2ad3b
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 22 min 33 s, beside R35
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -570,6 +600,7 @@ Records of the runs that decided something:
 - R17 and R19 ``r17-eco.rst``
 - R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
 - R21 to R28 ``r21-budget-view.rst``
-- R29, R30 and R32 ``r29-output-hold.rst`` and the table in ``README.md``
+- R29, R30 and R32 ``r29-output-hold.rst``
+- R34 to R38 ``r34-budget-reference.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
