@@ -388,7 +388,7 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, on the layout of run R30 (``make budgets``).
+Budgets at the top count from the mean clock arrival at the port registers. Budgets at the partition count from the mean clock arrival inside the partition, so its own insertion delay lies within the budget. Each entry gives the ``-max`` and ``-min`` delay in ps; the measured share is the top's worst late and early share of that crossing over the eight partitions, at SS or FF, on the layout of run R37 (``make budgets``; the early shares counted as described below).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      - ``fetch_redirect_*``, ``fetch_bundle_ready``
      - 550 / -25
      -
-     - 500.3 / -12.7
+     - 501.1 / 6.3
      -
      - derived
    * - partition
@@ -426,62 +426,62 @@ Budgets at the top count from the mean clock arrival at the port registers. Budg
      -
      - 450 / -40
      -
-     - 396.8 / -10.2
+     - 398.6 / -21.2
      - derived
    * - partition
      - ``rsp_out_*``
      -
      - 775 / -35
      -
-     - 634.6 / 26.0
+     - 660.5 / 11.2
      - derived
    * - partition
      - ``req_out_*``
      -
      - 675 / -35
      -
-     - 516.0 / 21.3
+     - 545.7 / -24.1
      - derived
    * - partition
      - ``fill_credit_return``
      -
      - 400 / -35
      -
-     - 240.2 / 6.9
+     - 236.3 / -18.9
      - derived
    * - partition
      - ``rsp_in_*``
      - 325 / 0
      -
-     - 236.3 / 16.5
+     - 215.7 / 39.8
      -
      - derived
    * - partition
      - ``req_in_*``
      - 700 / 0
      -
-     - 503.5 / 16.3
+     - 532.2 / 39.2
      -
      - derived
    * - partition
      - ``fill_in_*``
      - 525 / 0
      -
-     - 367.0 / 30.5
+     - 381.6 / 56.6
      -
      - derived
    * - partition
      - ``cfg_*``
      - 500 / 0
      -
-     - 342.8 / 45.8
+     - 321.6 / 54.4
      -
      - derived
    * - partition
      - ``rst_n``
      - 275 / 0
      -
-     - 197.7 / 34.7
+     - 177.6 / 42.9
      -
      - derived
 
@@ -489,7 +489,7 @@ The partition's budgets are the top's share of each crossing, derived from the r
 
 The ``-max`` figures were derived from the routed top of run R15, whose flow repairs hold only where it is missed. The earlier figures (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) came from the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output carried six such hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack. The ``-min`` figures are unchanged since run R12, but for the fetch, crossbar and credit outputs. The fetch outputs' -40 ps (since run R37) is set, not derived: their early share, counted from the reference register's early arrival, was -33.4 ps on run R30's top and -22.0 to -33.5 ps in run R34's trials, and the rule's -50 ps cost each partition about 150 more hold buffers on these outputs (trial E11 of run R34). Up to run R28 the top held those as if they changed at the mean clock edge, although the partition holds them 51 to 73 ps longer in sign-off at FF, and the top carried about 430 hold buffers for it. Since run R29 their ``-min`` is -35 ps: the partition promises to hold them 35 ps longer than a ``-min`` of 0 asks, and the top takes that as credit. The figure is set, not derived: the derivation's rule keeps every ``-min`` at or below zero so that the partition takes no credit from the top, and this one gives credit the other way. The partition's layout constraints count the outputs' hold from the early mean clock arrival, as sign-off reads it: counted from the reference register, the layout's timer had read it 16 ps worse than sign-off, and a credit of 25 ps then cost each partition 129 buffers on those outputs (run R25). The run record of run R29 gives the cost and the gain in hold buffers at both levels.
 
-The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R37, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R30 every share lies within its budget; the closest late share is the fetch outputs' 396.8 ps against 450, and the closest early shares are the fetch inputs' -12.7 ps and the fetch outputs' -10.2 ps against -25, and the request and return inputs' 16.3 and 16.5 ps against 0. The crossbar and credit outputs' early shares are 26.0, 21.3 and 6.9 ps against the promise of -35. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R37, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R37 every share lies within its budget; the closest late shares are the fetch inputs' 501.1 ps against 550 and the fetch outputs' 398.6 ps against 450, and the closest early shares are the request outputs' -24.1 ps against their promise of -35 and the fetch outputs' -21.2 ps against -40. The return and credit outputs' early shares are 11.2 and -18.9 ps against -35, the fetch inputs' 6.3 ps against -25, and every other input's 39 ps or more against 0. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~

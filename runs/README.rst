@@ -586,6 +586,46 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R37
+     - clean clone of 81fd9e3 (``make signoff``, 2 h 34 min, exit 0)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed); 3,721 hold buffers
+     - +94.8 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0 / 0
+     - 2,433 um2
+   * - R37
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 603 hold buffers
+     - +117.3 ps
+     - 0
+     - +4.6 ps
+     -
+     - 0 / 0
+     - 2,293 um2
+   * - R37
+     - as above
+     - both, flat
+     - own checks on both databases, all passed (measure: 0 misses on each)
+     - +108.9 ps
+     - 0
+     - +5.2 ps
+     -
+     -
+     -
+   * - R38
+     - clean clone of 81fd9e3
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 20 min 44 s, beside R37
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

@@ -78,3 +78,134 @@ What they showed:
 - One trial per setting, and the top's count moves from layout to layout: E13 and E14 share their partition, and apart from E13's 170 buffers at the die's fetch outputs the top's count differs by 72 between them.
 
 E15's setting is commit 81fd9e3; R37 repeats it.
+
+R37: clean ``make signoff``
+---------------------------
+
+Clean clone of 81fd9e3 (E15's setting) with an empty ``build/``, ``make signoff``, 2 h 34 min, exit 0, beside CI run R38 for its first 21 minutes. It built E15's layouts again, hold buffer for hold buffer (the top's final netlist is E15's to the byte), and gave SIGNOFF PASS at all four configurations; every own check passed on the frozen and the ECO database, and ``make measure`` found 0 misses on each. ``runs/signoff.csv`` is its ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ispm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ispm_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ispm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ispm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   ispm_top  setup/func/SS        0.117316 ns, fill_tvalid to u_fill_decoder.fill_tready$_DFF_P_/D
+   ispm_top  hold/func/FF         0.004563 ns, u_return_crossbar.rsp_in_data[419]$_DFF_P_/QN to u_return_crossbar.rsp_in_data[459]$_DFF_P_/SI
+   ispm_top  hold/func/SS         0.013499 ns, u_return_crossbar.rsp_in_data[266]$_DFF_P_/QN to u_return_crossbar.rsp_in_data[287]$_DFF_P_/SI
+   ispm_top  output_hold/func/FF  0.050684 ns, u_partition4/fetch_bundle_pc[18] to fetch4_bundle_pc[18]
+   ispm_partition  setup/func/SS        0.09476 ns, fetch_bundle_ready to u_prefetcher.u_buffer.g_entry[6].u_gate.u_icg/ENA
+   ispm_partition  hold/func/FF         0.004951 ns, rsp_in_data[84] to u_prefetcher.u_buffer.g_entry[0].data_q[84]$_DFF_P_/D
+   ispm_partition  output_hold/func/FF  0.018991 ns, u_bank.rsp_out_data[4]$_DFF_P_/QN to rsp_out_data[4]
+   ispm_partition_eco  setup +75.8 ps (output rsp_out_core[0]), hold +5.7 ps FF / +14.7 ps SS
+   flat timing, both modes, SS and FF, eight contexts: setup +108.9 ps, hold +5.2 ps at the top, +5.3 ps in the partitions (ECO: +108.9 / +5.2 / +7.4)
+   PASS budgets: 10 classes within the partition's budgets
+   measure: 0 misses
+
+``make budgets`` on R37, counted as in R34 (worst of SS and FF):
+
+.. code-block:: text
+
+   class       late    -max    early    -min
+   fetch_in    501.1    550      +6.3    -25
+   fetch_out   398.6    450     -21.2    -40
+   rsp_out     660.5    775     +11.2    -35
+   req_out     545.7    675     -24.1    -35
+   credit      236.3    400     -18.9    -35
+   rsp_in      215.7    325     +39.8      0
+   req_in      532.2    700     +39.2      0
+   fill_in     381.6    525     +56.6      0
+   cfg         321.6    500     +54.4      0
+   rst         177.6    275     +42.9      0
+
+Against R13, R30 and R37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13
+     - R30
+     - R37
+   * - top hold buffers, after the tree / at global route / total
+     - 411 / 2,740 / 3,151
+     - 891 / 0 / 891
+     - 603 / 0 / 603
+   * - partition hold buffers, after the tree / at global route / total
+     - 2,186 / 1,500 / 3,686
+     - 2,188 / 1,504 / 3,692
+     - 2,188 / 1,533 / 3,721
+   * - top setup, SS (sign-off)
+     - +63.0 ps
+     - +116.6 ps
+     - +117.3 ps
+   * - top hold, FF / SS (sign-off)
+     - +8.9 / +40.9 ps
+     - +2.4 / +20.4 ps
+     - +4.6 / +13.5 ps
+   * - partition setup, SS (sign-off)
+     - +107.4 ps
+     - +95.7 ps
+     - +94.8 ps
+   * - partition hold, FF / SS (sign-off)
+     - +6.1 ps / not recorded
+     - +5.1 / +14.7 ps
+     - +5.0 / +12.4 ps
+   * - flat setup (SS) / hold (FF), both modes, eight contexts
+     - +77.6 / +8.0 ps
+     - +119.3 / +2.2 ps
+     - +108.9 / +5.2 ps
+   * - placed cells, top / partition
+     - 19,745 / 13,629
+     - 17,825 / 13,644
+     - 17,541 / 13,675
+   * - cell area, top / partition
+     - 2,494.3 / 2,424.4 um2
+     - 2,383.5 / 2,429.6 um2
+     - 2,292.7 / 2,433.3 um2
+   * - power, top with eight partitions / partition
+     - 113.5 / 13.24 mW
+     - 113.7 / 13.29 mW
+     - 113.6 / 13.29 mW
+
+The top lost 288 hold buffers against R30 (the request stations' 213 all went), 284 placed cells and 90.8 um2 of cell area. The partition gained 29 hold buffers, 57 of them on the fetch outputs for their -40 ps promise, 28 fewer on its other outputs; across the block the hold buffers went from 30,427 to 30,371. Hold margin at FF rose at the top (+4.6 ps, was +2.4) and in flat timing (+5.2 ps, was +2.2).
+
+Hold buffers and what sign-off needs
+------------------------------------
+
+``make hold-groups`` and ``make hold-need`` on R37's databases; the columns are as in R29's record.
+
+.. code-block:: text
+
+   ispm_top, R37            total   needed: top 0  top 10  flat 0  flat 10
+   fill decoder inputs        539             271     346     379      484
+   scan hops                   57              21      51      21       51
+   reset pipeline               6               3       4       4        4
+   return crossbar              1               0       0       0        0
+   all                        603             295     401     404      539
+
+   ispm_partition, R37      total   needed: 0   10
+   scan hops                2,132         268 2,124
+   bank fill buffer           494         404   491
+   prefetcher                 244         154   220
+   bank                       231         153   231
+   fetch outputs              205           6    54
+   other output ports         189          31    86
+   SRAM inputs                182         130   151
+   prefetch buffer             36          14    21
+   others                       8           1     5
+   all                      3,721       1,161 3,383
+
+The top's 603 are all inserted after the tree, against the 539 that flat timing needs with the 10 ps that the layout keeps in hand:
+
+- Fill decoder inputs (539, 484 needed): the fill port's 131 inputs, held in layout 25 ps past the top's mean clock edge because flat timing counts the port budgets from the mean over both levels, about 23 ps (FF) earlier. The 55 not needed were not traced one by one; a chain of buffers meets its margin with up to one buffer's delay to spare, and the repair after the tree works on the placement's wire estimate.
+- Scan hops (57, 51 needed): the top's own chain hops; the worst top hold path in sign-off is such a hop (+4.6 ps).
+- Reset pipeline (6, 4 needed), from the reset port, held as the fill port's inputs are.
+- Return crossbar (1): on a path that neither sign-off mode times.
+
+But for the one buffer on an untimed path, no group is left that sign-off does not need: the request stations' 213 of R30 and the 133 that the repair at global route put in E14 are gone.
+
+The top's worst setup path
+--------------------------
+
+``fill_tvalid`` to ``u_fill_decoder.fill_tready``, +117.3 ps at SS in sign-off (R30: ``fill_tdata[0]`` to the same register, +116.6 ps). It runs from the port's input buffer through an ``AND2`` and a full adder (113.9 ps), then through two hold buffers (66.5 and 31.8 ps) between the adder's sum and an ``AOI211`` into the register. The buffers drive nothing else, so they hold some shorter path into ``fill_tready`` that joins this one at the adder or after it; which one was not traced. Next: find that short path and delay it before it joins, which would give this path back up to about 98 ps.
