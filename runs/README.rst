@@ -626,6 +626,16 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R40
+     - R37's clone and databases, ``make handoff HANDOFF_SOURCES=`` at 81fd9e3
+     - hand-off of the ECO database
+     - views, SPEF, SDC, budgets and the model against sign-off written; exit 0; the integration notes' figures
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

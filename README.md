@@ -79,7 +79,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- Release 1.0 stays R19's database. The release bars last ran on R30's ECO database (R32); the integration notes (`doc/integration.rst`) give the figures of R33, `make handoff` on R30's ECO database, not yet R37's.
+- Release 1.0 stays R19's database. The release bars last ran on R30's ECO database (R32). The integration notes (`doc/integration.rst`) give the figures of R40, `make handoff` on R37's ECO database.
 
 ## Using it
 
