@@ -6,7 +6,7 @@ ISPM is the instruction side of one eight-core DSP cluster: 64 KiB of code in ei
 
 ![ispm_partition, routed in R37, drawn by `make pictures`](doc/images/ispm_partition.png)
 
-The frozen database and the ECO database are signed off at both levels from a clean `make signoff` (R37, commit `81fd9e3`, exit 0: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top), with flat timing, the budgets and every own check passing. The top is laid out against the partition's budgets, which `make budgets` counts where sign-off reads them; the top's 603 hold buffers are the ones that sign-off needs (about 539 with the layout's 10 ps in hand). Release 1.0 is still the ECO database of R19 (below). See Status for what stays open.
+The frozen database and the ECO database are signed off at both levels from a clean `make signoff` (R37, commit `81fd9e3`, exit 0: SIGNOFF PASS for the partition, the ECO partition, the top and the ECO top), with flat timing, the budgets and every own check passing. The top is laid out against the partition's budgets, which `make budgets` counts where sign-off reads them; the top's hold buffers fell from 891 to 603, of which flat timing needs about 539 with the 10 ps that the layout keeps in hand. Release 1.0 is still the ECO database of R19 (below). See Status for what stays open.
 
 ## Targets and results
 
