@@ -626,6 +626,16 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R39
+     - R37's clone, the release runs of the ECO partition and the ECO top side by side (1 h 59 min)
+     - ECO partition and ECO top
+     - release bars: SIGNOFF PASS (30 and 31 passed, records compared, 20 of 20 items each); mutants 30 of 30, control 20 of 20
+     - +75.8 / +117.3 ps
+     - 0
+     - +5.7 / +4.6 ps
+     -
+     -
+     -
    * - R40
      - R37's clone and databases, ``make handoff HANDOFF_SOURCES=`` at 81fd9e3
      - hand-off of the ECO database
@@ -651,6 +661,6 @@ Records of the runs that decided something:
 - R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
 - R21 to R28 ``r21-budget-view.rst``
 - R29, R30 and R32 ``r29-output-hold.rst``
-- R34 to R38 ``r34-budget-reference.rst`` and the table in ``README.md``
+- R34 to R39 ``r34-budget-reference.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

@@ -209,3 +209,8 @@ The top's worst setup path
 --------------------------
 
 ``fill_tvalid`` to ``u_fill_decoder.fill_tready``, +117.3 ps at SS in sign-off (R30: ``fill_tdata[0]`` to the same register, +116.6 ps). It runs from the port's input buffer through an ``AND2`` and a full adder (113.9 ps), then through two hold buffers (66.5 and 31.8 ps) between the adder's sum and an ``AOI211`` into the register. The buffers drive nothing else, so they hold some shorter path into ``fill_tready`` that joins this one at the adder or after it; which one was not traced. Next: find that short path and delay it before it joins, which would give this path back up to about 98 ps.
+
+R39: release bars on R37's ECO database
+---------------------------------------
+
+In R37's clone, after R37: ``signoff run --release`` of the ECO partition and of the ECO top, side by side, each with its own output folder (1 h 59 min), while R40 wrote the hand-off. The ECO partition: SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), record compared with R37's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), record compared with R37's (20 of 20 items). No release was made from R37; Release 1.0 stays R19's database.

@@ -37,7 +37,7 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R3
 | scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | pass, 2,084 flops in chain 0 |
 | no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
 | mutants caught, top bench | | 29 of 30 (one proved equivalent), control 20 of 20 | the same |
-| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R32, on R30's ECO partition) |
+| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R39, on R37's ECO partition) |
 | sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included) |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, `[frozen]`, levels and the fill-wait goal included) |
 | CI on a clean clone with an empty HOME | passes, about 20 minutes | 13 of 13 steps, 20 min 44 s (R38, commit `81fd9e3`, beside R37); 22 min 33 s at `2e2ad3b` (R36) | |
@@ -79,7 +79,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- Release 1.0 stays R19's database. The release bars last ran on R30's ECO database (R32). The integration notes (`doc/integration.rst`) give the figures of R40, `make handoff` on R37's ECO database.
+- Release 1.0 stays R19's database. The release bars ran on R37's ECO database (R39, `signoff run --release`): the ECO partition SIGNOFF PASS, 30 passed, and the ECO top SIGNOFF PASS, 31 passed, both with their records compared with R37's (20 of 20 items each; mutants 30 of 30 and control 20 of 20 with the top bench alone). No release was made from R37. The integration notes (`doc/integration.rst`) give the figures of R40, `make handoff` on R37's ECO database.
 
 ## Using it
 
