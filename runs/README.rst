@@ -627,7 +627,7 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
    * - R39
-     - R37's clone, the release runs of the ECO partition and the ECO top side by side (1 h 59 min)
+     - R37's clone, the release runs of the ECO partition and the ECO top side by side (1 h 53 min)
      - ECO partition and ECO top
      - release bars: SIGNOFF PASS (30 and 31 passed, records compared, 20 of 20 items each); mutants 30 of 30, control 20 of 20
      - +75.8 / +117.3 ps

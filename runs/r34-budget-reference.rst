@@ -213,4 +213,4 @@ The top's worst setup path
 R39: release bars on R37's ECO database
 ---------------------------------------
 
-In R37's clone, after R37: ``signoff run --release`` of the ECO partition and of the ECO top, side by side, each with its own output folder (1 h 59 min), while R40 wrote the hand-off. The ECO partition: SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), record compared with R37's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), record compared with R37's (20 of 20 items). No release was made from R37; Release 1.0 stays R19's database.
+In R37's clone, after R37: ``signoff run --release`` of the ECO partition and of the ECO top, side by side, each with its own output folder (1 h 53 min), while R40 wrote the hand-off. The ECO partition: SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), record compared with R37's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), record compared with R37's (20 of 20 items). No release was made from R37; Release 1.0 stays R19's database.
