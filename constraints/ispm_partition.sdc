@@ -33,9 +33,15 @@ set early_derate 0.95
 set_timing_derate -early $early_derate
 set_timing_derate -late 1.05
 
-# the macro has only a typical view, so its own delay gets twice the derate
+# The macro has only a typical view, so its delays and its own setup and
+# hold checks get 10%, each in the pessimistic direction. The timer scales a
+# hold requirement by the early check derate, so the early figure for checks
+# is 1.10 as well. Flat timing (scripts/read_levels.tcl) takes these lines
+# from this file.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # budgets count from the mean clock arrival inside the partition
 source /opt/signoff/sdc.tcl

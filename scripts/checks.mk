@@ -29,6 +29,7 @@ partition_level = TIMING_NETLISTS=$(PARTITION_RESULTS)/6_final.v TIMING_TOP=ispm
 
 # one session: mode, corner, level, script, log, further variables
 timing_session = SIGNOFF_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(call timing_libs,$(2),$(call kit_corner,$(2)))" \
+  TIMING_SRAM_SDC=$(PROJECT_ROOT)/constraints/ispm_partition.sdc \
   $(3) $(6) $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/$(4) > $(5) 2>&1
 
 FLAT_OUT = $(CHECKS_BUILD)/flat

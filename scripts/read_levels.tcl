@@ -43,10 +43,23 @@ if {[info exists ::env(TIMING_BLOCK)] && $::env(TIMING_BLOCK) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
-# The top's constraints see no SRAM, whose typical-only view takes the
-# partition's doubled derate here as well.
-set sram_cells [get_lib_cells -quiet */fakeram_256x128]
-if {[llength $sram_cells]} {
-  set_timing_derate -early 0.90 -cell_delay $sram_cells
-  set_timing_derate -late 1.10 -cell_delay $sram_cells
+# The top's constraints see no SRAM. Where the partition is read flat, its
+# SRAM takes the derates that the partition's constraints give it, read
+# from that file's set_timing_derate lines on the macro's library cell.
+if {[llength [get_lib_cells -quiet */fakeram_256x128]]} {
+  if {![info exists ::env(TIMING_SRAM_SDC)] || ![file readable $::env(TIMING_SRAM_SDC)]} {
+    error "TIMING_SRAM_SDC is not set or not readable"
+  }
+  set file [open $::env(TIMING_SRAM_SDC)]
+  set sram_derates 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*fakeram_256x128} $line]} {
+      eval $line
+      incr sram_derates
+    }
+  }
+  close $file
+  if {$sram_derates != 4} {
+    error "$::env(TIMING_SRAM_SDC) gives $sram_derates derates on the SRAM, not 4"
+  }
 }
