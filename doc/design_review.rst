@@ -29,7 +29,7 @@ Bench runs are named as in the specification, section Verification. The ECO test
    * - 3
      - A bundle accepted in the cycle of the loop-back redirect joined the loop body, so a four-bundle loop ran at 4 bundles in 6 cycles.
      - serious
-     - A handshake in a cycle with ``redirect_valid`` high is void. The body ends at the bundle accepted in the cycle before the redirect.
+     - A handshake in a cycle with ``redirect_valid`` high is void. The body ends at the bundle accepted last before the redirect.
      - loop run (``loop_bundles_per_cycle`` 1.0), redirect run
    * - 4
      - After a reload, a redirect read old code. Its read reached the bank before the fill write, which was still waiting for an idle cycle, and a loop buffer enabled again meanwhile recorded the old code.

@@ -144,7 +144,7 @@ A redirect that misses fetches from the banks. Recording goes on after the servi
 Configuration (see Fill port) acts on every loop buffer.
 
 - Every configuration packet clears every loop buffer when it takes effect, whatever its values. Bundles transferred after that and before the port's next redirect at its pins are not recorded, because they can hold code from before a reload. With the settings beat in cycle T, a redirect in cycle T+3 or later counts as that next redirect, and bundles transferred after it are recorded again.
-- If a loop buffer is serving a loop when a configuration takes effect, the prefetcher takes an internal redirect to the bundle that follows the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. With ``bundle_ready`` high and no conflict, the first bank bundle is presented 8 cycles after the configuration is in force (cycle T+12). If the configuration changed the bank base, the next bundle is outside the window and the error bundle is presented in its place.
+- If a loop buffer is serving a loop when a configuration takes effect, the prefetcher takes an internal redirect to the bundle that follows the presented one in loop order. The presented bundle stays valid, and the stream goes on from the banks in PC order. With ``bundle_ready`` high and no conflict, the first bank bundle is presented 8 cycles after the configuration is in force (cycle T+12). If the configuration changed the bank base, the next bundle is outside the window and the error bundle is presented in its place, in cycle T+6, or in the cycle after the presented bundle's transfer if that is later.
 - A loop buffer whose enable is low records nothing and never hits.
 
 Partition
@@ -264,7 +264,7 @@ The partition holds one bank and one core's fetch port. Partition k (instance ``
      - 2
      - scan chain outputs
 
-Every partition output is driven from a register, and every input reaches a register through at most a few gates. The partition netlist is the same in all eight places; it takes its configuration, including its own loop-buffer enable, from its pins.
+Every partition output is driven from a register, and every input reaches a register through at most a few gates. ``req_out_valid``, ``rsp_out_valid`` and ``fill_credit_return`` are free while the partition is in reset: in its first cycle in reset they can still show values registered before it, and the top, which is in reset in the same cycle, ignores them. The partition netlist is the same in all eight places; it takes its configuration, including its own loop-buffer enable, from its pins.
 
 Fetch pipeline
 ~~~~~~~~~~~~~~
@@ -380,7 +380,7 @@ Settings beat:
 Ready and the fence. ``fill_tready`` is low while the block is in reset. Otherwise it is low in a cycle only for one of these reasons:
 
 - the fill write that the next data beat would make has no free place in its bank's write buffer,
-- a configuration header was transferred and the settings beat waits for the fence: the settings beat is taken only when every code write transferred before it has been written to its bank,
+- a configuration header without ``fill_tlast`` was transferred and the settings beat waits for the fence: the settings beat is taken only when every code write transferred before it has been written to its bank,
 - the port's own two-beat input buffer is full.
 
 While no core requests any bank, a code packet streams at one beat per cycle, because each bank takes one write in eight cycles and its two credits come back in time.

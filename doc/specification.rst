@@ -184,9 +184,9 @@ A sequential fetch that passes the end of the window produces the error bundle d
 Loop buffer
 -----------
 
-Each entry holds a bundle, its PC bits 15 to 4, and a bit that marks it as part of the consecutive run that ends at the newest entry. The PC bits above 15 need not be stored, because any configuration packet clears the loop buffer and all recorded bundles therefore lie in the current window. A hit needs the range check, the enable, no loop being served, and a matching entry inside the run. The compare is made against all entries in parallel and gives a one-hot head, which selects the bundle for the output register in cycle 1.
+Each entry holds a bundle, its PC bits 15 to 4, and a bit that marks it as part of the consecutive run that ends at the newest entry. The PC bits above 15 need not be stored, because any configuration packet clears the loop buffer and all recorded bundles therefore lie in the current window. A hit needs the range check, the enable and a matching entry inside the run. The compare is made against all entries in parallel and gives a one-hot head, which selects the bundle for the output register in cycle 1.
 
-While a loop is served, the loop buffer presents the body from head to tail and wraps to the head, one bundle for each transfer, with no bank request. The tail is the newest recorded bundle. After recording, that is the bundle transferred in the cycle before the redirect, because a handshake in the redirect cycle is void.
+While a loop is served, the loop buffer presents the body from head to tail and wraps to the head, one bundle for each transfer, with no bank request. The tail is the newest recorded bundle. After recording, that is the bundle transferred last before the redirect, because a handshake in the redirect cycle is void.
 
 Recording follows the interface specification, section Loop buffer. A transfer is written into the loop buffer one cycle late, so that a redirect in the cycle of the transfer can still cancel it without the redirect pin reaching the buffer. Bundles presented by the loop buffer itself and error bundles are not recorded, so a loop that reaches the end of the window ends at its last good bundle. When the core leaves such a loop by falling through, its redirect to the next bundle is out of range and gives the error bundle again.
 
@@ -214,7 +214,7 @@ The fill distribution divides the spine into four columns, and column c serves p
 Fence
 ~~~~~
 
-A configuration packet is the header and exactly one settings beat. Once a configuration header is transferred, ``fill_tready`` is low from the next cycle until the input buffer is empty and all 16 credits have returned, which means that all earlier code writes are in their banks. Only then is the settings beat taken, and it reaches the head of an empty buffer in the next cycle, which fixes its timing to the partitions. Ready is registered, and the header's type reaches the ready register through a few gates in the cycle of its transfer, so ``fill_tready`` never depends on ``fill_tdata`` in the same cycle.
+A configuration packet is the header and exactly one settings beat. Once a configuration header without ``fill_tlast`` is transferred, ``fill_tready`` is low from the next cycle until the input buffer is empty and all 16 credits have returned, which means that all earlier code writes are in their banks. Only then is the settings beat taken, and it reaches the head of an empty buffer in the next cycle, which fixes its timing to the partitions. Ready is registered, and the header's type reaches the ready register through a few gates in the cycle of its transfer, so ``fill_tready`` never depends on ``fill_tdata`` in the same cycle.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
