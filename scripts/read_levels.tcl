@@ -43,10 +43,12 @@ if {[info exists ::env(TIMING_BLOCK)] && $::env(TIMING_BLOCK) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
-# The top's constraints see no SRAM. Where the partition is read flat, its
-# SRAM takes the derates that the partition's constraints give it, read
-# from that file's set_timing_derate lines on the macro's library cell.
-if {[llength [get_lib_cells -quiet */fakeram_256x128]]} {
+# The top's constraints see no SRAM. Where the partition is read as its
+# netlist, its SRAMs take the derates that the partition's constraints give
+# them, read from that file's set_timing_derate lines on the macro's
+# library cell.
+set sram_instances [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128" *]
+if {[llength $sram_instances]} {
   if {![info exists ::env(TIMING_SRAM_SDC)] || ![file readable $::env(TIMING_SRAM_SDC)]} {
     error "TIMING_SRAM_SDC is not set or not readable"
   }
@@ -62,4 +64,5 @@ if {[llength [get_lib_cells -quiet */fakeram_256x128]]} {
   if {$sram_derates != 4} {
     error "$::env(TIMING_SRAM_SDC) gives $sram_derates derates on the SRAM, not 4"
   }
+  puts "SRAM derates: $sram_derates lines of $::env(TIMING_SRAM_SDC) on [llength $sram_instances] macros"
 }
