@@ -19,17 +19,20 @@ timing_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t
   SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)) \
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
+# A level read as its netlist holds SRAMs, which take the derates of the
+# partition's constraints (scripts/read_levels.tcl).
+sram_derates = TIMING_SRAM_SDC=$(PROJECT_ROOT)/constraints/ispm_partition.sdc
+
 # the top with all eight partitions as their routed netlists
-flat_levels = TIMING_NETLISTS="$(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v" TIMING_TOP=ispm_top \
+flat_levels = $(sram_derates) TIMING_NETLISTS="$(PARTITION_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v" TIMING_TOP=ispm_top \
   TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_BLOCK=ispm_partition TIMING_BLOCK_SPEF=$(PARTITION_RESULTS)/6_final.spef \
   TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_top.sdc
 
-partition_level = TIMING_NETLISTS=$(PARTITION_RESULTS)/6_final.v TIMING_TOP=ispm_partition \
+partition_level = $(sram_derates) TIMING_NETLISTS=$(PARTITION_RESULTS)/6_final.v TIMING_TOP=ispm_partition \
   TIMING_SPEF=$(PARTITION_RESULTS)/6_final.spef TIMING_SDC=$(PROJECT_ROOT)/constraints/ispm_partition.sdc
 
 # one session: mode, corner, level, script, log, further variables
 timing_session = SIGNOFF_MODE=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(call timing_libs,$(2),$(call kit_corner,$(2)))" \
-  TIMING_SRAM_SDC=$(PROJECT_ROOT)/constraints/ispm_partition.sdc \
   $(3) $(6) $(PNR_EXE) -threads $(CHECKS_THREADS) -no_init -exit $(CHECKS_DIR)/$(4) > $(5) 2>&1
 
 FLAT_OUT = $(CHECKS_BUILD)/flat

@@ -127,6 +127,7 @@ proc group_of {sinks} {
       u_bank.u_fill_buffer. "bank fill buffer"
       u_bank. "bank"
       block_rst_n "partition reset register"
+      config_ "partition configuration"
     } {
       if {[string first $prefix $inst] == 0} {
         return $group
