@@ -375,7 +375,7 @@ Timing
    * - uncertainty
      - setup 35 ps, hold 10 ps, in both modes
    * - OCV
-     - 5% early and late on cells and nets, 10% on the SRAMs
+     - 5% early and late on cells and nets; 10% on the SRAMs' delays, early and late, and on their setup and hold checks, which it makes larger
    * - setup corner
      - SS, 0.63 V, 100 C
    * - hold corners
@@ -489,7 +489,7 @@ The partition's budgets are the top's share of each crossing, derived from the r
 
 The ``-max`` figures were derived from the routed top of run R15, whose flow repairs hold only where it is missed. The earlier figures (fetch outputs 650 ps, ``rsp_out`` 875, ``req_out`` and ``req_in`` 800, ``rsp_in`` 350, ``fill_in`` 575, credit 625, configuration 550, ``rst_n`` 300) came from the layout of run R07, whose router had padded every port and partition path that met hold by less than about 50 ps: the worst fetch output carried six such hold buffers, 252 ps at SS and 99 ps at FF, where sign-off still found 111 ps of hold slack. The ``-min`` figures are unchanged since run R12, but for the fetch, crossbar and credit outputs. The fetch outputs' -40 ps (since run R37) is set, not derived: their early share, counted from the reference register's early arrival, was -33.4 ps on run R30's top and -22.0 to -33.5 ps in run R34's trials, and the rule's -50 ps cost each partition about 150 more hold buffers on these outputs (trial E11 of run R34). Up to run R28 the top held those as if they changed at the mean clock edge, although the partition holds them 51 to 73 ps longer in sign-off at FF, and the top carried about 430 hold buffers for it. Since run R29 their ``-min`` is -35 ps: the partition promises to hold them 35 ps longer than a ``-min`` of 0 asks, and the top takes that as credit. The figure is set, not derived: the derivation's rule keeps every ``-min`` at or below zero so that the partition takes no credit from the top, and this one gives credit the other way. The partition's layout constraints count the outputs' hold from the early mean clock arrival, as sign-off reads it: counted from the reference register, the layout's timer had read it 16 ps worse than sign-off, and a credit of 25 ps then cost each partition 129 buffers on those outputs (run R25). The run record of run R29 gives the cost and the gain in hold buffers at both levels.
 
-The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R37, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R37 every share lies within its budget; the closest late shares are the fetch inputs' 501.1 ps against 550 and the fetch outputs' 398.6 ps against 450, and the closest early shares are the request outputs' -24.1 ps against their promise of -35 and the fetch outputs' -21.2 ps against -40. The return and credit outputs' early shares are 11.2 and -18.9 ps against -35, the fetch inputs' 6.3 ps against -25, and every other input's 39 ps or more against 0. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
+The top is laid out against the budgets. Laid out against the partition's timing view, as before run R21, a share floated with the partition's own slack at that pin: in four layouts under these figures (run R16) a share moved by up to 120 ps from one layout to the next, and three of the four failed ``make budgets``. The top's synthesis and layout now read a budget view of the partition instead: its timing view at SS and FF with each port's arcs moved by the partition's own slack at that port, taken in the session that writes the view, so that a top path that meets a moved arc meets the budget. The setup and hold constraints of the inputs and the late clock-to-output of every output move. Every output keeps its early clock-to-output, so that the top holds each output as the partition really drives it, and ``make budgets`` holds the top to the output's ``-min`` promise: the fetch outputs since run R21, whose trials took the top from about 1,100 hold buffers to 2,200 and more with them moved, and the crossbar and credit outputs since run R37, which had kept about 190 hold buffers at the request stations that sign-off does not need (run R29, trial E9). Sign-off, flat timing and ``make budgets`` read the real views. On the layout of run R43 every share lies within its budget; the closest late shares are the fetch inputs' 504.0 ps against 550 and the fetch outputs' 399.3 ps against 450, and the closest early shares are the request outputs' -30.9 ps against their promise of -35 and the fetch outputs' -27.9 ps against -40. The return and credit outputs' early shares are 8.6 and -13.8 ps against -35, the fetch inputs' 5.3 ps against -25, and every other input's 35 ps or more against 0. The fetch budgets are the same in all eight contexts, because the fetch pins of each partition face a die edge, mirrored rows included.
 
 Fetch port
 ~~~~~~~~~~

@@ -646,6 +646,96 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R41
+     - clean clone of 277dca7 (``make signoff``, 1 h 13 min, exit 1)
+     - both levels and the ECO
+     - GDS, whole sign-off: SIGNOFF PASS at all four; ``make budgets`` stopped on both databases (the flat-timing loader wanted the SRAM derates where no SRAM was read)
+     - +61.5 / +108.3 ps
+     - 0
+     - +3.6 / +1.0 ps
+     - 0
+     - 0 / 0
+     - 2,419 / 2,327 um2
+   * - R42
+     - clean clone of fff1879
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 12 min 24 s, beside R41
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R43
+     - clean clone of 74f8983 (``make signoff``, 1 h 11 min, exit 0)
+     - partition and ECO partition
+     - GDS, whole sign-off: SIGNOFF PASS (28 and 29 passed); 3,801 hold buffers; netlists R41's
+     - +61.5 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0 / 0
+     - 2,419 um2
+   * - R43
+     - as above
+     - top and ECO top
+     - GDS, whole sign-off: SIGNOFF PASS (29 and 30 passed); 648 hold buffers
+     - +108.3 ps
+     - 0
+     - +1.0 ps
+     -
+     - 0 / 0
+     - 2,327 um2
+   * - R43
+     - as above
+     - both, flat
+     - own checks on both databases, all passed (measure: 0 misses on each)
+     - +86.0 ps
+     - 0
+     - +0.1 ps
+     -
+     -
+     -
+   * - R44
+     - clean clone of 74f8983
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 12 min 13 s, beside R43
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R45
+     - clean clone of 716d9b3, ``make partition-final``, ``signoff run --only timing``
+     - partition before the SRAM's check derate
+     - the path into the SRAM before the change; timing figures equal R37's
+     - +94.8 ps
+     - 0
+     - +5.0 ps
+     -
+     -
+     -
+   * - R46
+     - R43's clone at 0fe0c19, ``make hold-groups hold-need``
+     - both levels
+     - hold buffers by group and what sign-off needs of them
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R47
+     - R43's clone and databases, ``make handoff HANDOFF_SOURCES=`` at 74f8983
+     - hand-off of the ECO database
+     - views, SPEF, SDC, budgets and the model against sign-off written; exit 0, 1 min 53 s; the integration notes' figures
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -661,6 +751,7 @@ Records of the runs that decided something:
 - R18 ``r15-top-hold-buffers.rst`` (its layout is R15's)
 - R21 to R28 ``r21-budget-view.rst``
 - R29, R30 and R32 ``r29-output-hold.rst``
-- R34 to R39 ``r34-budget-reference.rst`` and the table in ``README.md``
+- R34 to R40 ``r34-budget-reference.rst``
+- R41 to R47 ``r41-sram-check-derate.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.
