@@ -3,7 +3,7 @@ ISPM integration notes
 
 ISPM (``ispm_top``) is delivered as a hard block for the instruction side of one eight-core DSP cluster. It connects to the eight cores' fetch units, to the cluster's DMA engine through an AXI4-Stream fill port, to the cluster clock and reset, and to the scan controller. It has no register port. Bank base, arbitration mode and loop-buffer enables are set by configuration packets on the fill port. The signals are listed in the interface specification, section Ports of ispm_top, and the block is placed as delivered, with no change to its layout, netlist or constraints.
 
-Each figure below names the run that produced it. R37 is the signed-off build of both levels and of the ECO database (commit 81fd9e3). "This hand-off build" is run R40, ``make handoff`` on R37's ECO database, which wrote the block's own views and compared them with R37's sign-off of the ECO top. Release 1.0 is built from the ECO database of R19 (section ECO: forced fill grant), whose figures are given in its run record; R37's databases have not been released.
+Each figure below names the run that produced it. R43 is the signed-off build of both levels and of the ECO database (commit 74f8983). "This hand-off build" is run R47, ``make handoff`` on R43's ECO database, which wrote the block's own views and compared them with R43's sign-off of the ECO top. Release 1.0 is built from the ECO database of R19 (section ECO: forced fill grant), whose figures are given in its run record; R43's databases have not been released.
 
 Ports and budgets
 -----------------
@@ -123,19 +123,19 @@ Clock
      - mean at all registers (ps)
      - port registers (ps)
    * - SS (WC)
-     - 471.0 to 529.1
-     - 504.4
-     - 493.7 to 517.5
+     - 482.8 to 542.4
+     - 522.8
+     - 512.5 to 535.7
    * - TT (TC)
-     - 341.7 to 389.5
+     - 353.7 to 401.2
      - not measured
      - not measured
    * - FF (BC)
-     - 265.2 to 308.5
-     - 285.3
-     - 276.1 to 300.1
+     - 276.1 to 318.2
+     - 295.3
+     - 288.0 to 303.3
 
-The Liberty figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at ``clk`` in the block's timing models (this hand-off build). The measured figures are the own measurement check, ``make measure``, on the flat layout of both levels (R37's ECO database; the frozen database's figures differ by 0.4 ps at most), which runs at SS and FF only. The cluster's clock tree must balance the block as a sink with this insertion delay, so that the mean arrival at the block's port registers lines up with the clock at the cores' fetch registers and at the DMA engine.
+The Liberty figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at ``clk`` in the block's timing models (this hand-off build). The measured figures are the own measurement check, ``make measure``, on the flat layout of both levels (R43's ECO database; the frozen database's figures differ by 0.2 ps at most), which runs at SS and FF only. The cluster's clock tree must balance the block as a sink with this insertion delay, so that the mean arrival at the block's port registers lines up with the clock at the cores' fetch registers and at the DMA engine.
 
 Reset
 -----
@@ -205,12 +205,12 @@ Power
 
 The cluster's grid connects to these straps from above. The abstract also shows where the block's lower straps and rails meet the die edge on M1, M2, M6 and M8, and those shapes are not meant as connections. The supply is 0.63 V at SS, 0.7 V at TT and 0.77 V at FF, as in the kit's libraries.
 
-The limit of static IR drop for the block is 3% per rail, counted from its M9 supply pins, with 3 mW for each of its 16 SRAM macros. The 3% is split as 1% in each partition and 2% in the top, and R37 measured 0.31% and 1.03%. The cluster's own drop up to the block's supply pins adds to it and must be budgeted at the cluster level. R37's sign-off estimated the ECO block's power at 113.8 mW from the testbench's activity at TT, of which 106.5 mW is the partitions' share (eight times 13.31 mW).
+The limit of static IR drop for the block is 3% per rail, counted from its M9 supply pins, with 3 mW for each of its 16 SRAM macros. The 3% is split as 1% in each partition and 2% in the top, and R43 measured 0.29% and 1.03%. The cluster's own drop up to the block's supply pins adds to it and must be budgeted at the cluster level. R43's sign-off estimated the ECO block's power at 113.7 mW from the testbench's activity at TT, of which 106.4 mW is the partitions' share (eight times 13.30 mW).
 
 SRAM views
 ----------
 
-The 16 SRAM macros are the kit's ``fakeram_256x128``, which has one typical Liberty view and no layout. The following rest on that view and are estimates: the timing of every SRAM path inside the partitions at every corner (the typical view with a 10% derate stands in for SS and FF), the block's power, and the SRAM share of the IR drop. No port arc of the block's Liberty passes through an SRAM, because every port is registered. In ``ispm_top.gds`` each macro is an empty cell named ``fakeram_256x128``, which the memory's layout must replace before tape-out.
+The 16 SRAM macros are the kit's ``fakeram_256x128``, which has one typical Liberty view and no layout. The following rest on that view and are estimates: the timing of every SRAM path inside the partitions at every corner (the typical view stands in for SS and FF, with a 10% derate on its delays and on its setup and hold checks, each in the pessimistic direction: the library's 50 ps setup and hold times are timed as 55 ps), the block's power, and the SRAM share of the IR drop. No port arc of the block's Liberty passes through an SRAM, because every port is registered. In ``ispm_top.gds`` each macro is an empty cell named ``fakeram_256x128``, which the memory's layout must replace before tape-out.
 
 Hand-off
 --------
@@ -243,7 +243,7 @@ Hand-off
 
 The block's models are written as the partition's are: one corner a session, from the top's constraints without the driving cells, which the model would otherwise count into every arc, with the partitions in place as their own timing models of the same corner and the flow's parasitics. The models carry the arcs of both modes at the functional period, since ``scan_en`` is left free. Their setup and hold values include the 5% OCV derate of the constraints, and their clock-to-output arcs do not. The cluster must therefore derate the block's cell delays by 5% as it does any cell's, as sign-off did with the partition's models.
 
-Each level has one SPEF per corner. The kit has one set of extraction rules, so the three are the same extraction, made by the place-and-route tool from the routed database as the flow makes it. Sign-off extracts again from the layout with OpenROAD and the same rules, and the two differ: on R37's ECO databases the flow's extraction gives 6.3% more total capacitance on the top and 9.6% more on the partition, summed over the nets of each SPEF (this hand-off build against R37's sign-off parasitics).
+Each level has one SPEF per corner. The kit has one set of extraction rules, so the three are the same extraction, made by the place-and-route tool from the routed database as the flow makes it. Sign-off extracts again from the layout with OpenROAD and the same rules, and the two differ: on R43's ECO databases the flow's extraction gives 6.7% more total capacitance on the top and 9.4% more on the partition, summed over the nets of each SPEF (this hand-off build against R43's sign-off parasitics at SS).
 
 The constraint files in ``constraints/`` serve every mode. They select the mode by the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``, read in the first lines of each file), and name the budgets' reference register through a script of the sign-off tool. The hand-off's SDC files are those constraints evaluated for one mode on the routed level with all three corners loaded, so they need neither. Each names the register nearest the mean clock arrival at every corner as the budgets' ``-reference_pin``, and is in ps and fF like the libraries. They serve timing of the block with its netlist and parasitics. With the block as a Liberty cell, the cluster times its ports by the model's arcs from ``clk``, and the budgets hold when the cluster's clock reaches ``clk`` ahead of its own registers by the block's mean insertion delay.
 
@@ -270,7 +270,7 @@ The constraint files in ``constraints/`` serve every mode. They select the mode 
 Timing model against sign-off
 -----------------------------
 
-The block's timing models were compared with the top's sign-off at eight ports in functional mode at each corner: the fetch inputs ``fetch0_redirect_valid``, ``fetch0_bundle_ready`` and ``fetch4_redirect_valid`` (a north and a mirrored south partition), the fetch outputs ``fetch0_bundle_valid`` and ``fetch4_bundle_valid``, and the fill port's ``fill_tvalid``, ``fill_tuser`` and ``fill_tready``. The sign-off figure is the slack of the worst path through the port in R37's own parasitics and constraints, timed by OpenROAD as sign-off times it. The model's figure is the slack of the same port with the block's Liberty alone in a wrapper, under the same driver, load, derate and uncertainty, with each input's arrival and each output's required time taken from the sign-off paths (this hand-off build).
+The block's timing models were compared with the top's sign-off at eight ports in functional mode at each corner: the fetch inputs ``fetch0_redirect_valid``, ``fetch0_bundle_ready`` and ``fetch4_redirect_valid`` (a north and a mirrored south partition), the fetch outputs ``fetch0_bundle_valid`` and ``fetch4_bundle_valid``, and the fill port's ``fill_tvalid``, ``fill_tuser`` and ``fill_tready``. The sign-off figure is the slack of the worst path through the port in R43's own parasitics and constraints, timed by OpenROAD as sign-off times it. The model's figure is the slack of the same port with the block's Liberty alone in a wrapper, under the same driver, load, derate and uncertainty, with each input's arrival and each output's required time taken from the sign-off paths (this hand-off build).
 
 .. list-table:: Model slack minus sign-off slack (ps)
    :header-rows: 1
@@ -283,69 +283,69 @@ The block's timing models were compared with the top's sign-off at eight ports i
      - FF
    * - ``fetch0_redirect_valid``
      - setup
-     - 188.6
-     - -6.4
-     - -6.3
-     - -5.7
+     - 178.3
+     - -2.2
+     - -3.2
+     - -3.2
    * - ``fetch0_redirect_valid``
      - hold
-     - 99.4
-     - +7.0
-     - +6.7
-     - +6.3
+     - 92.8
+     - +2.5
+     - +3.2
+     - +3.5
    * - ``fetch0_bundle_ready``
      - setup
-     - 150.3
-     - -6.3
-     - -6.2
-     - -5.7
+     - 122.1
+     - -2.2
+     - -3.2
+     - -3.3
    * - ``fetch4_redirect_valid``
      - setup
-     - 188.6
-     - -6.2
-     - -6.2
-     - -5.6
+     - 176.5
+     - -1.9
+     - -2.9
+     - -3.2
    * - ``fetch0_bundle_valid``
      - setup
-     - 596.5
-     - +6.4
-     - +6.3
-     - +5.9
+     - 600.1
+     - +1.7
+     - +2.7
+     - +3.1
    * - ``fetch0_bundle_valid``
      - hold
-     - 147.5
-     - -6.5
-     - -6.2
-     - -5.9
+     - 151.8
+     - -2.3
+     - -3.0
+     - -3.3
    * - ``fill_tvalid``
      - setup
-     - 117.3
-     - -14.2
-     - -14.6
-     - -14.2
+     - 111.6
+     - -8.0
+     - -8.5
+     - -8.0
    * - ``fill_tvalid``
      - hold
-     - 85.7
-     - +4.9
-     - +6.9
-     - +7.1
+     - 96.4
+     - -5.5
+     - +1.2
+     - +3.3
    * - ``fill_tuser``
      - setup
-     - 142.2
-     - -15.6
-     - -13.0
-     - -12.3
+     - 150.4
+     - -8.5
+     - -8.5
+     - -9.2
    * - ``fill_tready``
      - setup
-     - 290.0
-     - +2.2
-     - +4.6
-     - +5.8
+     - 286.8
+     - -2.6
+     - +1.5
+     - +3.7
    * - ``fill_tready``
      - hold
-     - 193.2
-     - -2.4
-     - -4.8
-     - -5.8
+     - 197.1
+     - +1.9
+     - -1.7
+     - -3.5
 
-The ports not listed behave as their neighbours (``fetch0_bundle_ready`` and ``fetch4_redirect_valid`` hold +6.2 to +6.9, ``fetch4_bundle_valid`` as ``fetch0_bundle_valid`` to 0.1 ps, ``fill_tuser`` hold +7.4 to +7.7); ``ispm_top_ports.txt`` has every figure. About 6 ps of each difference, of the same sign at every port, is the clock arrival inside the block, which the flow's extraction puts earlier than sign-off's own (R13's hand-off build traced this at about 9 ps; R33's, on R30's database, read about 4 ps). Inputs therefore read 5.6 to 6.4 ps pessimistic for setup and 6.2 to 7.0 ps optimistic for hold, and outputs the reverse. The fill inputs' setup differs by 6 to 9 ps more in their data paths. At the cluster level the block's Liberty thus claims up to 7.7 ps more hold margin at the inputs and 6.4 ps more setup margin at the outputs than sign-off grants, and the cluster's hold and setup checks at those ports need that much in hand.
+The ports not listed behave as their neighbours (``fetch0_bundle_ready`` and ``fetch4_redirect_valid`` hold +2.1 to +3.6, ``fetch4_bundle_valid`` as ``fetch0_bundle_valid`` to 0.4 ps, ``fill_tuser`` hold -4.8 at SS, +3.5 at TT and +5.1 at FF); ``ispm_top_ports.txt`` has every figure. At the fetch ports the differences, 1.3 to 3.6 ps, have one sign for each port and check at every corner, as a difference in the clock arrival inside the block would give; earlier hand-off builds traced such a difference to the flow's extraction, which puts that arrival earlier than sign-off's own (about 9 ps in R13's, 4 in R33's and 6 in R40's). It was not traced again in this build. The fetch inputs therefore read 1.9 to 3.3 ps pessimistic for setup and 2.1 to 3.6 ps optimistic for hold, and the fetch outputs the reverse. The fill inputs' setup differs by 8.0 to 9.2 ps, and their hold and ``fill_tready``'s differences change sign between SS and FF. At the cluster level the block's Liberty thus claims up to 5.1 ps more hold margin at the inputs (``fill_tuser`` at FF) and 3.7 ps more setup margin at the outputs (``fill_tready`` at FF) than sign-off grants, and the cluster's hold and setup checks at those ports need that much in hand.
