@@ -727,9 +727,29 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
    * - R47
-     - R43's clone and databases, ``make handoff HANDOFF_SOURCES=`` at 74f8983
+     - R43's clone and databases, ``make handoff HANDOFF_SOURCES=`` at 0fe0c19
      - hand-off of the ECO database
      - views, SPEF, SDC, budgets and the model against sign-off written; exit 0, 1 min 53 s; the integration notes' figures
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R48
+     - R43's clone, the release runs of the ECO partition and the ECO top side by side (47 min)
+     - ECO partition and ECO top
+     - release bars: ECO partition SIGNOFF PASS (30 passed, record compared, 20 of 20; mutants 30 of 30, control 20 of 20); ECO top SIGNOFF FAIL (levels, record): its partition's GDS had been built again at the end of R43 after ``make pictures`` in the same clone
+     - +59.8 / +108.3 ps
+     - 0
+     - +4.0 / +1.0 ps
+     -
+     -
+     -
+   * - R49
+     - clean clone of ee87372
+     - CI
+     - ``.ci/run`` with an empty HOME: 13 steps passed, 10 min 8 s
      -
      -
      -
@@ -752,6 +772,6 @@ Records of the runs that decided something:
 - R21 to R28 ``r21-budget-view.rst``
 - R29, R30 and R32 ``r29-output-hold.rst``
 - R34 to R40 ``r34-budget-reference.rst``
-- R41 to R47 ``r41-sram-check-derate.rst`` and the table in ``README.md``
+- R41 to R51 ``r41-sram-check-derate.rst`` and the table in ``README.md``
 
 ``signoff.csv`` holds the figures of the last whole run of each level, written by the sign-off command's ``--record``.

@@ -1,9 +1,9 @@
-R41 to R47: the SRAM's setup and hold checks derated
+R41 to R51: the SRAM's setup and hold checks derated
 =====================================================
 
 The specification gives the SRAM macro, whose Liberty view is typical only, a 10% derate on its delays and on its timing checks (sections Address map and memories and Timing). Up to commit 716d9b3 the partition's constraints and the loader of flat timing derated the macro with ``set_timing_derate -cell_delay`` alone. The timer applies a ``-cell_delay`` derate to no timing-check arc, and the design-wide derate set without a type does not reach them either, so every path into the macro's ``addr_in``, ``we_in``, ``ce_in`` and ``wd_in`` was timed against the library's 50 ps of setup and of hold, and sign-off, whose own rule asks for the derate on delays alone, passed without the promised margin.
 
-R41 is the clean ``make signoff`` of commit 277dca7, which adds the check derate; R42 is CI on fff1879; R43 is the clean ``make signoff`` of 74f8983, which mends the flat-timing loader that R41's ``make budgets`` stopped on; R44 is CI on 74f8983; R45 rebuilds the partition of 716d9b3 (R37's) for the path before the change; R46 is ``make hold-groups hold-need`` on R43's databases at 0fe0c19; R47 is ``make handoff`` on R43's ECO database.
+R41 is the clean ``make signoff`` of commit 277dca7, which adds the check derate; R42 is CI on fff1879; R43 is the clean ``make signoff`` of 74f8983, which mends the flat-timing loader that R41's ``make budgets`` stopped on; R44 is CI on 74f8983; R45 rebuilds the partition of 716d9b3 (R37's) for the path before the change; R46 is ``make hold-groups hold-need`` on R43's databases at 0fe0c19; R47 is ``make handoff`` on R43's ECO database; R48 the release bars on it; R49 is CI on ee87372; R50 and R51 repeat ``make signoff`` and the release bars.
 
 The change
 ----------
@@ -132,3 +132,17 @@ What got thinner
 - The partition's worst hold path is the one above, +3.6 ps (R37: +5.0 ps at ``rsp_in_data[84]``).
 
 All of these meet the limits. No figure in the limits or the budgets was changed for this run.
+
+R48: release bars on R43's ECO database
+---------------------------------------
+
+In R43's clone, after R43: ``signoff run --release`` of the ECO partition and of the ECO top side by side, each with its own output folder. The ECO partition: SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), record compared with R43's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone, 10 min. The ECO top: SIGNOFF FAIL, 29 passed, 47 min:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail ispm_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       19 of 20 items passed
+         fail power_mw: 7.2818, recorded as 113.7 (within 2.27)
+
+The cause lies in how the runs were made, not in the design. ``make pictures`` was run in R43's clone while R43 ran, and rewrote ``doc/images``. The ECO's patched copy of the sources depends on every tracked file under ``doc/``, so R43's last step, ``make eco-measure``, made the patched copy, the ECO's synthesis and the ECO's final stage again. The netlist came out the same to the byte, but the GDS, with new time stamps, was one that no recording run had judged. R47's hand-off read the ECO database as rebuilt, whose netlist is the signed-off one. The ECO partition's release run judged the new GDS, but the top's ``levels`` check reads the partition's recording run, and without that verdict the top counted no partition power. R50 and R51 repeat ``make signoff`` and the release bars on a clean clone with nothing else run in it. The dependency itself stays open (README, Status): a ``make pictures`` followed by any target that needs the ECO database builds that database again.
