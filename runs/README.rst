@@ -756,6 +756,26 @@ One row for each run that decided something. Slack is at SS for setup and FF for
      -
      -
      -
+   * - R50
+     - clean clone of ee87372 (``make signoff``, 1 h 4 min, exit 0)
+     - both levels and the ECO
+     - GDS, whole sign-off: SIGNOFF PASS at all four; netlists, figures, flat timing, budgets and measure equal to R43's
+     - +61.5 / +108.3 ps
+     - 0
+     - +3.6 / +1.0 ps
+     - 0
+     - 0 / 0
+     -
+   * - R51
+     - R50's clone, the release runs of the ECO partition and the ECO top side by side (43 min)
+     - ECO partition and ECO top
+     - release bars: SIGNOFF PASS (30 and 31 passed, records compared, 20 of 20 items each); mutants 30 of 30, control 20 of 20
+     - +59.8 / +108.3 ps
+     - 0
+     - +4.0 / +1.0 ps
+     -
+     -
+     -
 
 Records of the runs that decided something:
 

@@ -146,3 +146,10 @@ In R43's clone, after R43: ``signoff run --release`` of the ECO partition and of
          fail power_mw: 7.2818, recorded as 113.7 (within 2.27)
 
 The cause lies in how the runs were made, not in the design. ``make pictures`` was run in R43's clone while R43 ran, and rewrote ``doc/images``. The ECO's patched copy of the sources depends on every tracked file under ``doc/``, so R43's last step, ``make eco-measure``, made the patched copy, the ECO's synthesis and the ECO's final stage again. The netlist came out the same to the byte, but the GDS, with new time stamps, was one that no recording run had judged. R47's hand-off read the ECO database as rebuilt, whose netlist is the signed-off one. The ECO partition's release run judged the new GDS, but the top's ``levels`` check reads the partition's recording run, and without that verdict the top counted no partition power. R50 and R51 repeat ``make signoff`` and the release bars on a clean clone with nothing else run in it. The dependency itself stays open (README, Status): a ``make pictures`` followed by any target that needs the ECO database builds that database again.
+
+R50 and R51: ``make signoff`` and the release bars again
+--------------------------------------------------------
+
+R50: clean clone of ee87372 with an empty ``build/``, ``make signoff``, 1 h 4 min, exit 0, with nothing else run in the clone. Its netlists (partition, ECO partition, top), its four sign-off verdicts and figures, flat timing, ``make budgets`` and ``make measure`` are R43's to the byte, and its ``--record`` left ``runs/signoff.csv`` unchanged. The ECO's patched sources were made once, at its start.
+
+R51: in R50's clone, after R50, ``signoff run --release`` of the ECO partition and of the ECO top side by side, each with its own output folder (43 min). The ECO partition: SIGNOFF PASS, 30 passed (not applicable: antenna, rebuilt, levels, faults), record compared with R50's (20 of 20 items), mutants 30 of 30 and control 20 of 20 with the top bench alone. The ECO top: SIGNOFF PASS, 31 passed (not applicable: antenna, rebuilt, faults), ``levels`` passed, record compared with R50's (20 of 20 items). No release was made; Release 1.0 stays R19's database.

@@ -37,7 +37,7 @@ Every figure comes from the run named beside it. Run records are in `runs/`. `R4
 | scan chains, shift through every flop | 2 per partition, 16 at the top | pass, 2,074 flops a partition chain | pass, 2,084 flops in chain 0 |
 | no unknown control output after reset | none | pass (774 checks) | pass (774 checks) |
 | mutants caught, top bench | | 29 of 30 (one proved equivalent), control 20 of 20 | the same |
-| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R48, on R43's ECO partition) |
+| mutants caught, partition, release bars (top bench alone) | | 30 of 30, 20 of 20 (R19) | 30 of 30, 20 of 20 (R48 and R51, on R43's and R50's ECO partition) |
 | sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, `[frozen]` and the fill-wait goal included) |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, `[frozen]`, levels and the fill-wait goal included) |
 | CI on a clean clone with an empty HOME | passes, about 20 minutes | 13 of 13 steps, 12 min 13 s (R44, commit `74f8983`, beside R43); 12 min 24 s at `fff1879` (R42) | |
@@ -77,7 +77,7 @@ Open, with their reasons:
 - The top's one mutant survivor is the reset value of a prefetcher pointer that a redirect loads before any port can show it.
 - SRAM timing and power rest on the typical-only SRAM view and are estimates; its 10% derate on delays and checks stands in for SS and FF. The block's GDS holds the SRAMs as empty cells.
 - The sign-off DRC runs on the windows that the command draws (225 of the top's 1,125, 36 of the partition's 110); whether they covered the ECO room was not established.
-- Release 1.0 stays R19's database, and no release was made from R43. The release bars on R43's ECO database (R48): the ECO partition SIGNOFF PASS, 30 passed, record compared with R43's (20 of 20 items; mutants 30 of 30 and control 20 of 20 with the top bench alone); the ECO top SIGNOFF FAIL (levels, record), because the ECO partition's GDS had been built again at the end of R43, after `make pictures` in the same clone, and no recording run had judged it (`runs/r41-sram-check-derate.rst`). R50 and R51 repeat `make signoff` and the release bars on a clean clone of `ee87372` with nothing else run in it. The integration notes (`doc/integration.rst`) give the figures of R47, `make handoff` on R43's ECO database.
+- Release 1.0 stays R19's database, and no release was made from R43. The release bars on R43's ECO database (R48): the ECO partition SIGNOFF PASS, 30 passed, record compared with R43's (20 of 20 items; mutants 30 of 30 and control 20 of 20 with the top bench alone); the ECO top SIGNOFF FAIL (levels, record), because the ECO partition's GDS had been built again at the end of R43, after `make pictures` in the same clone, and no recording run had judged it (`runs/r41-sram-check-derate.rst`). R50, a clean `make signoff` of `ee87372` with nothing else run in its clone, gave R43's netlists and figures to the byte, and the release bars on its ECO database (R51) pass: the ECO partition SIGNOFF PASS, 30 passed, and the ECO top SIGNOFF PASS, 31 passed, both with their records compared (20 of 20 items each). The integration notes (`doc/integration.rst`) give the figures of R47, `make handoff` on R43's ECO database.
 - The ECO's patched copy of the sources depends on every tracked file under `doc/`, the pictures included. After `make pictures`, any target that needs the ECO database (`make handoff`, the ECO's own checks, `make eco-measure`) builds the ECO partition again, with the same netlist but a new GDS, and the top's release bars then find no recording run of the partition on that GDS (R48). Run `make pictures` after the release bars, or run `make signoff` again before them. Not changed in this round.
 
 ## Using it
